@@ -1,0 +1,480 @@
+.. ============================================================================
+.. specification.rst : hinge_slice block specification
+.. ============================================================================
+
+==========================================
+Hinge-MCE fading-channel slice: hinge_slice
+==========================================
+
+1 Design
+========
+
+``hinge_slice`` emulates a 4x4 spatially correlated multipath channel. It maps
+four 12-bit complex user streams onto four 16-bit complex antenna streams.
+Every antenna pair has ``TAPS`` delay taps, and each tap coefficient is the
+Kronecker product of a receive-side root matrix, a Doppler-filtered fading
+matrix and a transmit-side root matrix. The block is hardened flat on ASAP7
+for a datapath clock of 1.0625 GHz (941 ps), and the emulator chip carries 16
+slices joined by a daisy-chained configuration ring.
+
+The sizing parameter ``TAPS`` is even and lies between 6 and 10. The block
+has ``LANES = TAPS/2`` convolution lanes, each with its own coefficient
+memory. The value in use is stated in the README with the synthesis run that
+set it.
+
+The design parameters are given in the following table.
+
+=========================== =============================== ==============
+Item                        Value                           Note
+=========================== =============================== ==============
+clk                         941 ps (1.0625 GHz)             datapath
+ring_clk                    5 ns (200 MHz)                  asynchronous
+Vector rate                 one per 32 clk cycles at most   33.2 MS/s
+Latency                     38 clk cycles, constant         section 4.3
+Taps per antenna pair       TAPS, even, 6 to 10             planned 8
+Delay per tap               0 to 511 vectors                9 bits
+Refresh                     64 vectors                      2,048 cycles
+Fading segment              16 refreshes                    1,024 vectors
+=========================== =============================== ==============
+
+2 Function
+==========
+
+2.1 Channel
+-----------
+
+Vectors are numbered from the clk-domain reset: the first vector accepted
+after reset is vector 0. Vector ``m`` carries samples ``x[m][t]`` for the
+transmit streams ``t = 0..3``. Output vector ``m`` carries, for each receive
+antenna ``r = 0..3``::
+
+    y[m][r] = sum over k = 0..TAPS-1, t = 0..3 of  h_k[r][t] * x[m - d_k][t]
+    Y[m][r] = sat16((y[m][r] + 2^10) >>> 11)
+
+where ``h_k`` is the coefficient matrix of tap ``k`` and ``d_k`` its delay,
+both as in effect for vector ``m`` (section 5.4). The sum is exact complex
+arithmetic on integers, rounding and saturation are applied to I and Q
+separately, and ``>>>`` is an arithmetic shift. ``x[n]`` is zero for
+``n < 0``, so taps reach back no further than reset.
+
+2.2 Number formats
+------------------
+
+Every quantity has the format below. "Q1.11" is a 12-bit two's complement
+value with 11 fraction bits. ``satN`` clamps to the N-bit two's complement
+range, and every rounding is half up, ``(v + 2^(n-1)) >>> n``.
+
+========================== ========================================== ===========
+Quantity                   Format                                     Bits
+========================== ========================================== ===========
+input sample I, Q          two's complement integer                   12
+root, fading, coefficient  Q1.11 complex, I and Q                     12 + 12
+lane product               exact, within 25 bits                      25
+lane accumulator           exact                                      30
+output sample I, Q         sat16((y + 2^10) >>> 11)                   16
+P = G x T entry            exact, 22 fraction bits                    27
+C = R x P entry            exact, 33 fraction bits                    42
+coefficient                sat12((C + 2^21) >>> 22)                   12
+uniform                    unsigned                                   12
+Gaussian                   u0 + u1 + u2 + u3 - 8190                   15
+biquad coefficient         Q2.14                                      16
+biquad state               sat32, scale 2^14                          32
+biquad output y            sat16((acc + 2^13) >>> 14)                 16
+fading endpoint            sat12((acc + 2^15) >>> 16)                 12
+interpolated fading G      e0 + (((e1 - e0) * j + 8) >>> 4)           12
+delay                      unsigned vectors                           9
+========================== ========================================== ===========
+
+2.3 Coefficients
+----------------
+
+For each tap ``k`` the coefficient matrix is computed from the receive root
+``R_k``, the fading matrix ``G_k`` and the transmit root ``T_k``, all 4x4
+complex Q1.11::
+
+    P[r][t] = sum over u of G_k[r][u] * T_k[u][t]          exact, 27 bits
+    C[r][t] = sum over v of R_k[r][v] * P[v][t]            exact, 42 bits
+    h_k[r][t] = sat12((C[r][t] + 2^21) >>> 22)             I and Q apart
+
+Complex products follow ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``.
+
+2.4 Fading generator
+--------------------
+
+The fading generator owns ``16 x TAPS`` complex processes. Process
+``(k, p)`` belongs to tap ``k`` and pair ``p = 4r + t`` and gives
+``G_k[r][t]``. Each process holds a transposed direct-form II biquad for I
+and one for Q, which share the tap's five coefficients ``b0, b1, b2, a1,
+a2``, and two interpolation endpoints ``e0`` and ``e1`` for I and for Q.
+
+The random source is one 64-bit xorshift generator. One step is::
+
+    s = s ^ (s << 13)
+    s = s ^ (s >> 7)
+    s = s ^ (s << 17)
+
+with logical shifts on 64 bits. Each Gaussian takes exactly one step and
+sums the four 12-bit fields of the new state, ``u_i = s[12i+11:12i]`` for
+``i = 0..3``, less 8190. The state after reset is ``0x9E3779B97F4A7C15``.
+A written seed of zero loads that value instead, because zero is a fixed
+point of the generator.
+
+A biquad step with input ``x`` (a Gaussian) is, with exact products::
+
+    acc = b0 * x + s1
+    y   = sat16((acc + 2^13) >>> 14)
+    e   = sat12((acc + 2^15) >>> 16)
+    s1  = sat32(b1 * x - a1 * y + s2)
+    s2  = sat32(b2 * x - a2 * y)
+
+and the process's endpoints then become ``(e1, e)``. The uses of ``s1`` and
+``s2`` on the right-hand side are the values before the step.
+
+Coefficient passes are numbered ``p = 0, 1, 2...`` from reset, counting only
+passes that run. Pass ``p`` has interpolation position ``j = p mod 16``, and
+for every process it delivers ``G = e0 + (((e1 - e0) * j + 8) >>> 4)``
+for I and for Q. In a pass with ``j = 15`` every process is stepped once
+after its endpoints are read, so the pass with ``j = 0`` that follows reads
+``(e1, e)`` and ``G`` is continuous across the segment boundary. The Gaussians
+are drawn in process order: tap ``k`` ascending, then pair ``p`` ascending,
+I before Q.
+
+After the clk-domain reset every biquad state and endpoint is zero, the
+pass count is zero and no seed is pending.
+
+3 Interfaces
+============
+
+The ports, the ring frame format and the register map are given in the
+interface description, *Hinge-MCE slice interface*, which is part of this
+specification. This section states the timing that the port behaviour
+rests on.
+
+3.1 Stream input
+----------------
+
+Clock edges are numbered from the edge ``E_m`` at which ``s_axis_tvalid`` is
+sampled high and vector ``m`` is accepted. A vector is accepted at an edge
+where ``s_axis_tvalid`` is high if the clk-domain reset is not in effect and
+no vector was accepted in the 31 edges before it. A valid sampled at
+``E_m + 1`` to ``E_m + 31`` is an overrun and is dropped without effect, so
+the stream may run at one vector per 32 cycles with any gaps.
+
+3.2 Stream output
+-----------------
+
+Each accepted vector gives exactly one output vector, in order. For vector
+``m``, ``m_axis_tvalid`` is high for one cycle and is sampled high at edge
+``E_m + 38``, with ``Y[m]`` on ``m_axis_tdata`` at the same edge. Between
+output vectors ``m_axis_tvalid`` is low and ``m_axis_tdata`` holds the last
+vector. The latency of 38 cycles does not depend on the configuration, the
+gaps in the stream or the refresh state. The tester calibrates emulated
+delay against it.
+
+4 Datapath and schedule
+=======================
+
+4.1 Units
+---------
+
+The data flow runs west to east: the stream input and the delay line at the
+west edge, the lanes in horizontal stripes, the output reduction at the east
+edge. The coefficient path runs in the north band and writes into the
+lanes' coefficient memories. The units are listed below.
+
+===================== ================================ =====================================================
+Unit                  Module                           Function
+===================== ================================ =====================================================
+stream input          ``stream_in``                    input register, window start, overrun drop
+delay line            ``delay_line``                   512-vector history, tap reads, delay-0 bypass, fill masking
+convolution lane      ``conv_lane``, ``lane_multiplier`` two tap registers, coefficient memory, complex MAC
+output reduction      ``output_reduce``                sum of lanes, round, saturate, output register
+refresh control       ``refresh_ctrl``                 refresh boundaries, pass start, bank swap, delay snapshot
+correlation unit      ``corr_unit``                    R x G x T per tap, coefficient writes, roots memory
+fading generator      ``fading_gen``                   xorshift, Gaussian, biquads, interpolation
+configuration         ``config_regs``                  clk-domain registers, FIFO read side
+ring interface        ``ring_if``, ``config_fifo``     ring forwarding, frame decode, ring-to-clk FIFO
+===================== ================================ =====================================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``sram_256x128``, ``sram_256x64``, ``regfile_64x64``, ``clock_gate`` and
+``sync_2ff``.
+
+4.2 Lane schedule
+-----------------
+
+Each accepted vector opens a window of 32 cycles. Lane ``J`` covers taps
+``2J`` and ``2J+1``. In MAC index ``i = 0..31`` of a window the tap half is
+``s = i[4]``, the transmit stream ``t = i[3:2]`` and the receive antenna
+``r = i[1:0]``, so lane ``J`` multiplies ``h_{2J+s}[r][t]`` by the sample of
+stream ``t`` in its tap register ``s``. The four accumulators of a lane form
+a rotating four-stage register with one 30-bit adder, whose other input is
+zero on the first visit of each antenna in the window.
+
+The window edges below are counted from ``E_m``. Several have no cycle of
+slack.
+
+============================== ==========================================================
+Edge                           Event
+============================== ==========================================================
+``E_m``                        input register loads vector ``m``
+``E_m + 1``                    delay-line write of vector ``m``, delay-0 bypass into tap
+                               register 0, coefficient read of ``i = 0``
+``E_m + 2 + i``                coefficient and sample into the operand registers
+``E_m + 3 + i``                complex product into the multiplier-output registers
+``E_m + 4 + i``                accumulate; the visits ``i = 28..31`` also load the lane
+                               output register of antenna ``i - 28``
+``E_m + 2`` to ``E_m + 17``    tap register 1 loads vector ``m - d`` (in use from ``E_m + 18``)
+``E_m + 16``                   delay snapshot for vector ``m + 1``
+``E_m + 18`` to ``E_m + 33``   tap register 0 preloads vector ``m + 1 - d`` for the next
+                               vector (``d >= 1``)
+``E_m + 36``                   reduction of antenna 3 across the lanes, rounding constant
+``E_m + 37``                   saturation into the output register
+``E_m + 38``                   ``m_axis_tvalid`` sampled high
+============================== ==========================================================
+
+Tap register 0 is in use from ``E_m + 2`` to ``E_m + 17`` and tap register 1
+from ``E_m + 18`` to ``E_m + 33``, so the windows run back to back without a
+stall. A lane's clock gate is enabled from ``E_m + 1`` to the last final
+visit, so a gap in the stream never stalls a window in flight. Tap registers
+are cleared by reset.
+
+4.3 Latency
+-----------
+
+The latency from the edge that accepts a vector to the edge that samples
+its output valid is 38 cycles, against the limit of 48. The ten spare cycles
+are reserved for register stages that placement may call for. A change of
+this figure is a change of this specification.
+
+4.4 Delay line
+--------------
+
+Vector ``m`` is written at ``E_m + 1`` into memory ``m mod 2`` at word
+``(m >> 1) mod 256``, so the line holds the last 512 vectors. A tap with delay
+``d`` reads vector ``m - d``. A tap with ``d = 0`` is loaded straight from the
+input register. A tap whose vector precedes vector 0 (``d > m``) reads zero.
+
+5 Refresh, passes and configuration
+===================================
+
+5.1 Refreshes
+-------------
+
+Refreshes are counted in vectors. Refresh ``n`` covers vectors ``64n`` to
+``64n + 63``, and its first vector is a refresh boundary. The model is
+therefore a function of the configuration writes and the vector sequence
+alone, whatever the gaps in the stream.
+
+5.2 Passes
+----------
+
+A pass computes the coefficients of every tap into the inactive bank of the
+lanes' coefficient memories. At a boundary vector ``m`` the following
+happens, in this order:
+
+1. If a pass has completed since the last swap, every lane swaps banks for
+   vector ``m``, and the delays of that pass come into effect with its
+   coefficients.
+2. If ``hold`` is clear and the fading clear after reset has finished, a new
+   pass starts at ``E_m + 2``. It copies the pending delays and the biquad
+   coefficients, loads a pending seed into the random source, and takes
+   interpolation position ``j = p mod 16``.
+
+A pass ends within 1,900 cycles at ``TAPS = 10``, so it always completes
+before the delay snapshot of the last window of its refresh. A pass that is
+running when ``hold`` is set runs to its end, steps the biquads if
+``j = 15``, and is swapped in at the next boundary. ``hold`` stops only new
+passes.
+
+Until the first swap after reset the lanes use zero coefficients. The
+first coefficients that are not zero come at about the 18th pass after
+``hold`` is first cleared, because the endpoints stay zero through the first
+segment (section 5.5).
+
+5.3 Hold
+--------
+
+``hold`` is bit 0 of the control register and is set by reset. While it is
+set, no pass starts, no bank swaps once the running pass has been swapped in,
+no biquad steps, and the lanes keep the coefficients and delays they have.
+Configuration written under ``hold`` takes effect from the first pass after
+``hold`` is cleared, together at its swap.
+
+A pass started by boundary vector ``m`` uses every write applied in the clk
+domain before ``E_m``. A write applied between ``E_m`` and ``E_m + 2`` of a
+boundary vector may or may not be seen by that pass. A write is applied at
+most 3 ring_clk cycles plus 8 clk cycles after the ring_clk edge that samples
+the first word after its frame. The distance from the frame that clears
+``hold`` to the first pass is therefore set by the host: the pass starts at
+the first boundary vector accepted after the write has been applied.
+
+After setting ``hold``, the host must not write roots until the running pass
+has ended, which is at the latest the next refresh boundary, because the
+pass reads the roots memory throughout.
+
+5.4 Writes and their effect
+---------------------------
+
+The effect of each kind of write is given in the following table, together
+with the order rules where writes and passes can meet.
+
+=============== ============================ ==========================================================
+Register        Accepted                     Takes effect
+=============== ============================ ==========================================================
+control         always                       at once; ``hold`` is sampled by each boundary
+seed            only while ``hold`` is set   loaded into the random source once, at the next pass start
+biquad          only while ``hold`` is set   copied at every pass start
+delay           always                       copied at the next pass start, in effect at that pass's swap
+root            always                       read by every later pass
+=============== ============================ ==========================================================
+
+Delays therefore change only at a bank swap, together with the coefficients
+of the pass that copied them, and a delay never takes a value that was
+neither the old nor the new one. A delay written without ``hold`` is in
+effect from the first or the second refresh boundary after its frame,
+depending on where the frame lands against the pass start.
+
+A root written without ``hold`` while a pass runs can be read by that pass
+before or after the write, so the coefficients that the pass gives are
+unspecified for one refresh. Every later pass uses the new root, so the root
+is in effect from the second refresh boundary after its frame.
+
+A seed or biquad write made while ``hold`` is clear is discarded. A seed
+written in quarters is loaded whole, so a seed is never used half new. A
+written seed is loaded once. Between seed loads the random source keeps
+running from its state.
+
+5.5 Start-up
+------------
+
+After the clk-domain reset the fading generator clears its state memories,
+which takes at most 512 clk cycles. The host must keep ``hold`` set until
+then. The endpoints are zero through the first segment, so passes 0 to 16
+give zero coefficients from zero fading, and pass 17 (``j = 1`` of the second
+segment) gives the first nonzero ones, swapped in 18 boundaries after the
+first pass starts. A narrowband filter settles for longer. The roots must be
+written before the first pass that uses them.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+``clk`` clocks the datapath, the coefficient path and the FIFO's read side.
+``ring_clk`` clocks the ring interface and the FIFO's write side. The two are
+asynchronous. In scan shift both run at 10 ns.
+
+6.2 Crossing
+------------
+
+Configuration is the only traffic between the clocks. The ring interface
+decodes each frame in ``ring_clk`` and pushes a complete write (address and up
+to 48 data bits) into an 8-entry asynchronous FIFO with Gray-coded pointers
+and two-flop synchronizers. The clk side pops it and applies it. The ring
+delivers at most one write per 3 ring_clk cycles, and the clk side retires a
+write in at most 4 clk cycles, so the FIFO never fills at the specified
+clocks. The ring has no back-pressure.
+
+6.3 Resets
+----------
+
+Both reset inputs are active low and asynchronous at the pins. Every
+flip-flop has a synchronous reset or none. Each reset passes a synchronizer
+in its own domain and a second one in the other domain. Inside
+``clock_gate`` the enable is ORed with the domain's synchronized reset, so
+that every gated register is clocked while its reset is asserted. The effect
+of each reset alone is given below.
+
+================ ===========================================================================
+Reset            Effect
+================ ===========================================================================
+``rst_n``        Every clk-domain register takes its reset value: ``hold`` set, delays
+                 zero, biquad coefficients zero, seed register and random source at the
+                 reset value, pass count zero, no coefficients in use, vector count zero,
+                 tap registers zero, output valid low. The fading clear starts. Both sides
+                 of the FIFO are flushed and a write whose frame ends while the ring side
+                 sees this reset is discarded. The ring keeps forwarding.
+``ring_rst_n``   The ring interface and both sides of the FIFO are cleared, and
+                 ``ring_out_frame`` and ``ring_out_data`` are low. The clk-domain
+                 configuration, the datapath and the passes go on unchanged.
+================ ===========================================================================
+
+Each reset must be held low for at least 8 ring_clk cycles (40 ns), which
+covers both synchronizers, the flush of both FIFO sides and at least 42 clk
+cycles. After ``rst_n`` rises, the first edge that can accept a stream vector
+is the third clk edge that samples ``rst_n`` high. After ``ring_rst_n``
+rises, the ring interface starts with the first word that is sampled with
+``ring_in_frame`` low at or after the third ring_clk edge that samples
+``ring_rst_n`` high. Until then it neither decodes nor forwards, so a frame
+cut by the reset is never passed on.
+
+A write whose frame ends while ``rst_n`` is low is discarded. One that ends
+within 3 ring_clk cycles after ``rst_n`` rises may be discarded or applied.
+
+The delay line, the coefficient memories, the roots and the fading records
+hold arbitrary data after power-up. Delay-line reads that reach before
+vector 0 return zero, the lanes use zero coefficients until a bank has been
+written, and the fading generator clears its records. The roots memory is
+not cleared by either reset.
+
+7 Memories
+==========
+
+The memories are ASAP7 platform macros with typical-only Liberty, so timing
+is derated by 10% on them, and every figure that rests on them is an
+estimate. The project has its own behavioural model of each macro with the
+LEF's pins, since the platform's models OR each write into the old word.
+
+======================== ===================== ======== ==============================================
+Use                      Macro                 Count    Organisation
+======================== ===================== ======== ==============================================
+delay line               fakeram_256x128       2        even and odd vectors, 96 of 128 bits used
+biquad state, endpoints  fakeram_256x64        2        even and odd processes, three words each
+correlation roots        fakeram_256x64        1        16 words per tap, two complex entries per word
+lane coefficients        fakeregfile_64x64     LANES    two banks of 32 words, one coefficient a word
+======================== ===================== ======== ==============================================
+
+The 256x64 macros have no write mask, so a word is always written whole. A
+root write on the ring carries both entries of one memory word.
+
+8 Floorplan
+===========
+
+The outline is a 2:1 rectangle with the long side west to east, sized for
+54% starting utilization of standard cells and macros over the core. It is
+fixed at RTL freeze from the measured cell area.
+
+The floorplan follows the data flow. The two delay-line macros stand at the
+west edge, mirrored so that their pins face east, and the input pins use the
+west edge north of them. The roots and fading macros stand side by side in a
+north band east of the delay line. The coefficient macros stand two high in
+``ceil(LANES/2)`` columns east of the delay line, pins facing east, each
+beside the lane stripes that it serves. Lanes are horizontal stripes stacked
+north to south. The reduction and the output register sit against the east
+edge, and the correlation unit, the fading generator and the ring interface
+fill the band under the north pins. Every macro keeps the R0 or MY
+orientation so that its M4 pins stay on a vertical face.
+
+A placement script places each lane's multiplier-output, accumulator and
+output registers in bit-ordered columns, in flow order from west to east, at
+the same x in every lane. It gives them FIXED status after the scan swap and
+rebuilds the same placement from a fresh netlist.
+
+9 Power, Vt, scan and clock gating
+==================================
+
+Signals route on M1 to M7. The power mesh uses M8 and M9 above rails on M1
+and M2. The static drop limit is 3% of each rail at the sign-off workload
+with 3 mW added for each macro. Cells come from LVT (flops and clock
+buffers), RVT and SLVT, with SLVT held to 28% of cells.
+
+Clock gates are ICG cells behind ``clock_gate`` on every register group with
+an enable. Their test enable is ``scan_en``. The port registers
+(``s_axis``, ``m_axis`` and the ring's) are not gated and use load-enable
+muxes instead, so their clock arrival stays at the mean.
+
+Scan is full scan in eight chains within 10% of the mean length, inserted
+after synthesis. A chain that passes from ring_clk flops to clk flops gets a
+lockup latch, and no chain ends on a synchronizer's first stage.
