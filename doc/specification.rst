@@ -2,9 +2,9 @@
 .. specification.rst : hinge_slice block specification
 .. ============================================================================
 
-==========================================
+=============================================
 Hinge-MCE fading-channel slice: hinge_slice
-==========================================
+=============================================
 
 1 Design
 ========
@@ -182,19 +182,19 @@ west edge, the lanes in horizontal stripes, the output reduction at the east
 edge. The coefficient path runs in the north band and writes into the
 lanes' coefficient memories. The units are listed below.
 
-===================== ================================ =====================================================
-Unit                  Module                           Function
-===================== ================================ =====================================================
-stream input          ``stream_in``                    input register, window start, overrun drop
-delay line            ``delay_line``                   512-vector history, tap reads, delay-0 bypass, fill masking
-convolution lane      ``conv_lane``, ``lane_multiplier`` two tap registers, coefficient memory, complex MAC
-output reduction      ``output_reduce``                sum of lanes, round, saturate, output register
-refresh control       ``refresh_ctrl``                 refresh boundaries, pass start, bank swap, delay snapshot
-correlation unit      ``corr_unit``                    R x G x T per tap, coefficient writes, roots memory
-fading generator      ``fading_gen``                   xorshift, Gaussian, biquads, interpolation
-configuration         ``config_regs``                  clk-domain registers, FIFO read side
-ring interface        ``ring_if``, ``config_fifo``     ring forwarding, frame decode, ring-to-clk FIFO
-===================== ================================ =====================================================
+==================== ==================================== ============================================================
+Unit                 Module                               Function
+==================== ==================================== ============================================================
+stream input         ``stream_in``                        input register, window start, overrun drop
+delay line           ``delay_line``                       512-vector history, tap reads, delay-0 bypass, fill masking
+convolution lane     ``conv_lane``, ``lane_multiplier``   two tap registers, coefficient memory, complex MAC
+output reduction     ``output_reduce``                    sum of lanes, round, saturate, output register
+refresh control      ``refresh_ctrl``                     refresh boundaries, pass start, bank swap, delay snapshot
+correlation unit     ``corr_unit``                        R x G x T per tap, coefficient writes, roots memory
+fading generator     ``fading_gen``                       xorshift, Gaussian, biquads, interpolation
+configuration        ``config_regs``                      clk-domain registers, FIFO read side
+ring interface       ``ring_if``, ``config_fifo``         ring forwarding, frame decode, ring-to-clk FIFO
+==================== ==================================== ============================================================
 
 SRAMs, clock gates and synchronizers stand behind the wrappers
 ``sram_256x128``, ``sram_256x64``, ``regfile_64x64``, ``clock_gate`` and

@@ -1,0 +1,76 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ============================================================================
+
+=====================
+Plan review findings
+=====================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below is one that the
+reviewers could show with a failing case. The fix is in the specification,
+and the last column names the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+======= ======== =============================================== ================================================ ==================================================
+Finding Severity Failing case                                    Fix                                              Covered by
+======= ======== =============================================== ================================================ ==================================================
+R1      high     The macros do not fit the first floorplan: a    Roots and fading macros in a north band east of  Floorplan and placement at TAPS 6, 8 and 10 with
+                 28 um coefficient macro per 17 um lane stripe   the delay line; coefficient macros two high in   legal macros; the placed-design check in CI
+                 needs 112 um of column against a 109 um core.   ceil(LANES/2) columns; stripe pitch derived.
+R2      high     The 256x64 macros have no write mask, so two    A root write carries both entries of one word    ``roots``: words written back to back during a
+                 root entries sharing a word overwrite each      and is one whole-word write.                     pass, with and without ``hold``
+                 other.
+R3      high     Carry-save products held at 25 bits and         Booth tree and multiplier-output register 30     ``saturation``: the case's operands and the
+                 widened apart are off by 2^25, e.g.             bits wide, sign-extension constant to bit 29.    multiplier corners; ``workload`` random operands;
+                 (-290, -1741) x (-1344, 1504).                                                                   mutants
+R4      high     Configuration lands at arbitrary points: a      ``hold`` stops new passes; delays take effect    ``delays``: a write in each of the 32 window
+                 root update across a pass mixes entries, a      only at a bank swap with the pass that copied    cycles; ``roots`` with and without ``hold``;
+                 delay change between preload and bypass gives   them; seeds and biquads only under ``hold``,     ``seeds``
+                 a third value, a seed written in halves is      loaded whole.
+                 used half new.
+R5      high     The platform's fakeram models OR each write     The project's own model of each macro, with      Macro model unit test in ``tests/unit``; every
+                 into the old word and do not parse in Icarus.   the LEF's pins, behind the wrappers.             bench run; the four-state Icarus run
+R6      medium   A synchronous reset never reaches registers     The clock gate's enable is ORed with the         ``resets``, ``reset_sweep``; the four-state Icarus
+                 behind a closed clock gate.                     synchronized reset.                              run
+R7      medium   A clock gate on a port register moves its       Port registers ungated, with load-enable muxes.  Sign-off clocks check after clock-tree synthesis
+                 clock arrival away from the mean.                                                                (not run yet)
+R8      low      The fading records are zero after reset, so     The first pass waits for the clear; the start-up ``workload`` crosses into the second segment
+                 the first nonzero coefficients come about       is stated and the bench sizes its runs for it.   with both endpoints nonzero
+                 1,152 vectors in.
+R9      low      A zero xorshift state is a fixed point.         Nonzero reset value; a written zero loads it.    ``seeds``: seed 0
+R10     low      An interpolation index taken from the running   The index is the pass count modulo 16 and the    ``workload`` and ``hold``: continuity across a
+                 refresh makes G fall back to e0 for one         biquad steps in the pass for position 15.        segment boundary
+                 refresh at each segment boundary.
+R11     low      Schedule edges without slack, and a lane gate   Every edge given in window cycles; the lane      ``gaps``: random gaps and overruns, latency
+                 enabled only for 32 MAC cycles, stall a window  gate covers cycle 1 to the last final visit.     checked constant in every run
+                 when the stream has a gap.
+======= ======== =============================================== ================================================ ==================================================
+
+2 Second review
+===============
+
+A second reading of the plan found five more cases, each of which held for
+the plan as written. They are listed below in the same form.
+
+======= ======== =============================================== ================================================ ==================================================
+Finding Severity Failing case                                    Fix                                              Covered by
+======= ======== =============================================== ================================================ ==================================================
+S1      high     A seed copied at every pass start restarts the  Seed writes accepted only under ``hold``; a      ``seeds``: quarters under ``hold``, seed and
+                 random source before every stepping pass, so    written seed is loaded once at the next pass     biquad writes without ``hold`` discarded;
+                 fading stops; halves can straddle a boundary.   and the source otherwise runs on.                ``hold``: seed loaded once
+S2      high     ``hold`` set during a stepping pass leaves the  ``hold`` stops only new passes; a running pass   ``hold``: ``hold`` set during a pass
+                 biquads half stepped, or swaps in coefficients  ends, steps and is swapped in; roots are
+                 from mixed roots.                               written only after it ends.
+S3      medium   ``hold`` across a segment boundary skips the    The interpolation position is the count of       ``hold``: ``hold`` across a segment boundary
+                 step, and a position taken from the vector      passes that ran, frozen under ``hold``.
+                 count makes G jump back.
+S4      medium   Delays written under ``hold`` take effect at    Delays are copied at the pass start and take     ``delays``: delays under ``hold``
+                 once, with the old coefficients.                effect at that pass's swap.
+S5      medium   A ring reset in mid-frame makes a data word     After ring reset nothing is decoded or           ``resets`` and ``ring``: cut frame neither taken
+                 look like a header, which other slices then     forwarded until ``ring_in_frame`` is sampled     nor forwarded, frames of wrong length discarded
+                 take as a write.                                low; frames of the wrong length are discarded.
+======= ======== =============================================== ================================================ ==================================================
