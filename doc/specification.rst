@@ -218,26 +218,43 @@ slack.
 Edge                           Event
 ============================== ==========================================================
 ``E_m``                        input register loads vector ``m``
-``E_m + 1``                    delay-line write of vector ``m``, delay-0 bypass into tap
-                               register 0, coefficient read of ``i = 0``
-``E_m + 2 + i``                coefficient and sample into the operand registers
+``E_m + 1``                    delay-line write of vector ``m``; delay-0 bypass into tap
+                               register 0; coefficient read of ``i = 0``
+``E_m + 1 + i``                coefficient read of MAC index ``i``
+``E_m + 2``                    pass start and delay copy at a boundary vector
+``E_m + 2 + i``                coefficient and sample into the operand registers; the
+                               coefficient is zero until the first swap
 ``E_m + 3 + i``                complex product into the multiplier-output registers
 ``E_m + 4 + i``                accumulate; the visits ``i = 28..31`` also load the lane
-                               output register of antenna ``i - 28``
-``E_m + 2`` to ``E_m + 17``    tap register 1 loads vector ``m - d`` (in use from ``E_m + 18``)
-``E_m + 16``                   delay snapshot for vector ``m + 1``
-``E_m + 18`` to ``E_m + 33``   tap register 0 preloads vector ``m + 1 - d`` for the next
-                               vector (``d >= 1``)
-``E_m + 36``                   reduction of antenna 3 across the lanes, rounding constant
-``E_m + 37``                   saturation into the output register
+                               output register with antenna ``i - 28``
+``E_m + 4 + J``                tap register 1 of lane ``J`` loads vector ``m - d``
+``E_m + 16``                   delay snapshot and swap decision for vector ``m + 1``
+``E_m + 20 + J``               tap register 0 of lane ``J`` preloads vector ``m + 1 - d``
+                               (``d >= 1``)
+``E_m + 32``                   lanes' read bank changes when vector ``m + 1`` swaps
+``E_m + 33 + r``               lane sum of antenna ``r`` with the rounding constant
+``E_m + 34 + r``               rounding and saturation of antenna ``r``
+``E_m + 37``                   output register
 ``E_m + 38``                   ``m_axis_tvalid`` sampled high
 ============================== ==========================================================
 
 Tap register 0 is in use from ``E_m + 2`` to ``E_m + 17`` and tap register 1
 from ``E_m + 18`` to ``E_m + 33``, so the windows run back to back without a
-stall. A lane's clock gate is enabled from ``E_m + 1`` to the last final
-visit, so a gap in the stream never stalls a window in flight. Tap registers
-are cleared by reset.
+stall. A tap register 0 with delay 0 is loaded by the bypass at
+``E_{m+1} + 1`` instead of the preload. The lane output register holds
+antenna ``i - 28`` until the reduction takes it at the next edge.
+
+The swap for boundary vector ``m + 1`` is decided at the delay snapshot of
+vector ``m``, from a pass completed by then, and the lanes' read bank changes
+at ``E_m + 32``, before the first coefficient read of vector ``m + 1``. The
+correlation unit and the fading generator take the pass start at
+``E_m + 3``.
+
+A lane's clock gate is enabled from ``E_m + 1`` to the last final visit, so
+a gap in the stream never stalls a window in flight. Tap registers have no
+reset. Every one is loaded before its first use after reset, because the
+delays in effect reset to zero and a tap with delay zero is loaded by the
+bypass.
 
 4.3 Latency
 -----------
@@ -393,7 +410,7 @@ Reset            Effect
 ``rst_n``        Every clk-domain register takes its reset value: ``hold`` set, delays
                  zero, biquad coefficients zero, seed register and random source at the
                  reset value, pass count zero, no coefficients in use, vector count zero,
-                 tap registers zero, output valid low. The fading clear starts. Both sides
+                 output valid low. The fading clear starts. Both sides
                  of the FIFO are flushed and a write whose frame ends while the ring side
                  sees this reset is discarded. The ring keeps forwarding.
 ``ring_rst_n``   The ring interface and both sides of the FIFO are cleared, and
