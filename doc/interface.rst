@@ -64,7 +64,8 @@ dropped. Each accepted vector ``m`` gives exactly one output vector, whose
 The ring is a write-only chain of slices. Each slice registers every word
 on ``ring_in_*`` and drives it on ``ring_out_*`` one ring_clk cycle later,
 unchanged except that the hop count of a header word is decremented modulo
-16. A slice takes a frame whose header carries a hop count of zero on
+16. Words outside a frame are forwarded too, with their data bits
+unchanged. A slice takes a frame whose header carries a hop count of zero on
 arrival, and forwards it like every other frame.
 
 3.2 Frame format

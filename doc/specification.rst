@@ -272,6 +272,42 @@ Vector ``m`` is written at ``E_m + 1`` into memory ``m mod 2`` at word
 ``d`` reads vector ``m - d``. A tap with ``d = 0`` is loaded straight from the
 input register. A tap whose vector precedes vector 0 (``d > m``) reads zero.
 
+4.5 Coefficient path
+--------------------
+
+A pass takes ``20 + 128 x TAPS`` cycles from its start: 788, 1,044 and 1,300
+cycles at ``TAPS`` 6, 8 and 10. The correlation unit spends 128 cycles on
+each tap in eight blocks of four four-MAC groups, in the order P0 P1 C0 P2
+C1 P3 C2 C3. A P group for row ``v`` of column ``t`` reads root words
+``16k + 2t`` and ``16k + 2t + 1`` and forms ``G[v][u] T[u][t]``. A C group
+for row ``r`` of column ``t`` reads root words ``16k + 8 + 2r`` and
+``16k + 9 + 2r`` and forms ``R[r][v] P[v][t]`` from the buffer that holds
+column ``t``. The roots memory is read in the first two cycles of each group,
+and the other cycles are free for root writes. The MAC pipeline registers
+its operands 3 cycles after issue, the partial products at 4, the complex sum
+at 5 and the accumulator at 6, and writes the coefficient at 7.
+
+The fading generator reads the endpoints of one tap in a 10-cycle burst from
+both state memories and hands the matrix over. The correlation unit releases
+it with the last MAC of P3. In a pass with ``j = 15`` a sweep of 32 biquad
+steps follows each burst, one step every 3 cycles, in pair order with I
+before Q.
+
+The fading memories are laid out as follows. Process ``(k, p)`` lives in the
+even memory for even ``p`` and in the odd one for odd ``p``, at
+``q = 8k + p/2``.
+
+============= ============================================================
+Word          Content
+============= ============================================================
+``q``         e0 I, e0 Q, e1 I, e1 Q in 12-bit fields from bit 0
+``80 + q``    I biquad state: s1 in bits 31:0, s2 in bits 63:32
+``160 + q``   Q biquad state: s1 in bits 31:0, s2 in bits 63:32
+============= ============================================================
+
+All 256 words of both memories are cleared after reset, which takes 256
+cycles. The roots memory holds ``ROOT[k][w]`` at word ``16k + w``.
+
 5 Refresh, passes and configuration
 ===================================
 
@@ -298,7 +334,7 @@ happens, in this order:
    coefficients, loads a pending seed into the random source, and takes
    interpolation position ``j = p mod 16``.
 
-A pass ends within 1,900 cycles at ``TAPS = 10``, so it always completes
+A pass ends within 1,900 cycles at ``TAPS = 10`` (section 4.5), so it always completes
 before the delay snapshot of the last window of its refresh. A pass that is
 running when ``hold`` is set runs to its end, steps the biquads if
 ``j = 15``, and is swapped in at the next boundary. ``hold`` stops only new
@@ -429,6 +465,14 @@ cut by the reset is never passed on.
 
 A write whose frame ends while ``rst_n`` is low is discarded. One that ends
 within 3 ring_clk cycles after ``rst_n`` rises may be discarded or applied.
+
+A reset takes effect through its synchronizers, so its first edges are
+uncertain. An output vector whose valid would be sampled at one of the first
+five clk edges after ``rst_n`` falls may or may not appear, and no later
+output of a vector accepted before the fall appears. A frame whose end is
+sampled at one of the first three ring_clk edges that sample ``ring_rst_n``
+low may be applied or discarded, and ``ring_out_*`` may still forward words
+during the first four such edges.
 
 The delay line, the coefficient memories, the roots and the fading records
 hold arbitrary data after power-up. Delay-line reads that reach before
