@@ -426,9 +426,10 @@ Configuration is the only traffic between the clocks. The ring interface
 decodes each frame in ``ring_clk`` and pushes a complete write (address and up
 to 48 data bits) into an 8-entry asynchronous FIFO with Gray-coded pointers
 and two-flop synchronizers. The clk side pops it and applies it. The ring
-delivers at most one write per 3 ring_clk cycles, and the clk side retires a
-write in at most 4 clk cycles, so the FIFO never fills at the specified
-clocks. The ring has no back-pressure.
+delivers at most one write per 3 ring_clk cycles (15 ns). The clk side
+retires a write in at most 14 clk cycles, the worst case being a root write
+that arrives as a pass starts, so the FIFO holds at most two entries at the
+specified clocks. The ring has no back-pressure.
 
 6.3 Resets
 ----------

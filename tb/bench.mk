@@ -10,9 +10,11 @@ BENCH_TAPS    ?= 8
 # Sources
 # ----------------------------------------------------------------------------
 # design.json names the RTL once it exists; before that every file in rtl/.
-BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-               2>/dev/null || echo $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv))
-BENCH_TB  := tb/ICGx1_ASAP7_75t_L.sv tb/ring_monitor.sv tb/hinge_slice_tb.sv
+# The macro models are the ones that sign-off's [[macro]] tables name.
+BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+                  2>/dev/null || echo $(wildcard rtl/*.sv))
+BENCH_MACROS := $(wildcard rtl/macros/*.sv)
+BENCH_TB     := tb/ICGx1_ASAP7_75t_L.sv tb/ring_monitor.sv tb/hinge_slice_tb.sv
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -37,11 +39,11 @@ BENCH_PERIOD := +period_ns=0.941
 
 bench-build: $(BENCH_DIR)/obj/Vhinge_slice_tb
 
-$(BENCH_DIR)/obj/Vhinge_slice_tb: $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_DIR)/obj/Vhinge_slice_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module hinge_slice_tb -Mdir $(BENCH_DIR)/obj \
-	    $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	    $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # Every run goes to its own log. Verilator adds its own report after the
@@ -71,10 +73,10 @@ cases:
 # The run with reset held off must fail, which shows that the check can.
 RESET_X_DIR := $(BENCH_DIR)/reset_x
 
-reset-x: $(BENCH_RTL) tb/reset_x_tb.sv tb/ICGx1_ASAP7_75t_L.sv
+reset-x: $(BENCH_RTL) $(BENCH_MACROS) tb/reset_x_tb.sv tb/ICGx1_ASAP7_75t_L.sv
 	mkdir -p $(RESET_X_DIR)
 	iverilog -g2012 -s reset_x_tb -o $(RESET_X_DIR)/reset_x.vvp \
-	    $(BENCH_RTL) tb/ICGx1_ASAP7_75t_L.sv tb/reset_x_tb.sv
+	    $(BENCH_RTL) $(BENCH_MACROS) tb/ICGx1_ASAP7_75t_L.sv tb/reset_x_tb.sv
 	vvp -n $(RESET_X_DIR)/reset_x.vvp > $(RESET_X_DIR)/reset.log 2>&1 || true
 	vvp -n $(RESET_X_DIR)/reset_x.vvp +no_reset > $(RESET_X_DIR)/no_reset.log 2>&1 || true
 	@echo "with reset:    $$(grep -E '^RESET X (PASS|FAIL)$$' $(RESET_X_DIR)/reset.log | tail -1)"
