@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile : hinge_slice build and flow targets
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# ============================================================================
+# Physical flow
+# ============================================================================
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_WORK ?= build/flow
+
+# The platform sets its own list of barred cells, so the flow's list goes on
+# the command line. DFFHQx4 has no scan twin and is barred for that reason.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+       $(if $(TAPS),TAPS=$(TAPS)) $(if $(FLOW_RTL),FLOW_RTL='$(FLOW_RTL)')
+
+FLOW_VARIANT = $(if $(TAPS),taps$(TAPS),base)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hinge_slice/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/hinge_slice/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place detail_place cts route final flow-check flow-check-bad clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Global placement with scan stitched and the lane registers fixed, then the
+# project checks on the placed database
+place:
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory flow-check
+
+detail_place: place
+	$(ORFS) place
+
+cts: detail_place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Checks on the placed design
+# ----------------------------------------------------------------------------
+# The checks take the flow's own settings, as ORFS resolves them
+flow_setting = $(shell $(ORFS) -s print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+FLOW_CHECK_ENV = FLOW_SDC='$(call flow_setting,SDC_FILE)' \
+                 FLOW_PLATFORM_TCL='$(call flow_setting,PLATFORM_TCL)' \
+                 FLOW_LIBS='$(call flow_setting,WC_LIB_FILES)' \
+                 FLOW_HALO='$(call flow_setting,FLOORPLAN_HALO)' \
+                 FLOW_UTILIZATION='$(call flow_setting,FLOORPLAN_UTILIZATION)' \
+                 FLOW_ASPECT='$(call flow_setting,FLOORPLAN_ASPECT)' \
+                 FLOW_MAX_ROUTING_LAYER='$(call flow_setting,MAX_ROUTING_LAYER)'
+FLOW_CHECK = openroad -no_splash -no_init -exit scripts/flow_checks/check_placed.tcl
+
+flow-check:
+	$(FLOW_CHECK_ENV) FLOW_RESULTS=$(FLOW_RESULTS) $(FLOW_CHECK) 2>&1 | tee $(FLOW_REPORTS)/flow_check.log
+
+# A copy of the placed database with known faults must fail the checks
+FLOW_BAD = $(FLOW_WORK)/check_bad
+
+flow-check-bad:
+	mkdir -p $(FLOW_BAD)
+	$(FLOW_CHECK_ENV) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_BAD=$(FLOW_BAD) \
+	  openroad -no_splash -no_init -exit tests/cases/flow_checks/faults.tcl 2>&1 | tee $(FLOW_BAD)/faults.log
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BAD)/
+	! $(FLOW_CHECK_ENV) FLOW_RESULTS=$(FLOW_BAD) FLOW_SDC=$(FLOW_BAD)/constraints.sdc $(FLOW_CHECK) \
+	  2>&1 | tee $(FLOW_BAD)/flow_check.log
+	for check in "constraints match objects" "check_setup" "macros legal" "pin sides" \
+	             "supply pins connected" "scan chains"; do \
+	  grep -q "^FAIL $$check" $(FLOW_BAD)/flow_check.log || { echo "flow-check-bad: '$$check' passed a fault"; exit 1; }; \
+	done
+	echo "flow-check-bad: every fault was found"
+
+clean-flow:
+	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/hinge_slice/$(FLOW_VARIANT))

@@ -1,0 +1,104 @@
+# ============================================================================
+# hinge_slice_shift.sdc : scan shift mode constraints
+# ============================================================================
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester shifts both domains from one 100 MHz clock, so they are timed
+# together in this mode.
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 28  [get_clocks clk]
+set_clock_uncertainty -hold  8   [get_clocks clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold  8   [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Every flop loads its scan input and every clock gate is open while shifting
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have a typical view only, so they are derated twice as far
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4  [all_outputs]
+set_load 10 [get_ports m_axis_*]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# Chain 0 opens with the ring_clk flops, every chain ends on clk flops
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+set_input_delay  {*}$ring_outside -max 300 [get_ports {scan_in[0]}]
+set_input_delay  {*}$ring_outside -min 0   [get_ports {scan_in[0]}]
+
+set clk_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$outside -max 300 $clk_scan_inputs
+set_input_delay  {*}$outside -min 0   $clk_scan_inputs
+
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Stream interfaces (clk)
+# ----------------------------------------------------------------------------
+set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*]}]
+set_input_delay  {*}$outside -max 380 $stream_inputs
+set_input_delay  {*}$outside -min 0   $stream_inputs
+
+set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*]}]
+set_output_delay {*}$outside -max 470 $stream_outputs
+set_output_delay {*}$outside -min 0   $stream_outputs
+
+# ----------------------------------------------------------------------------
+# Register ring (ring_clk)
+# ----------------------------------------------------------------------------
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay  {*}$ring_outside -max 2250 $ring_inputs
+set_input_delay  {*}$ring_outside -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_outside -max 2250 $ring_outputs
+set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Both resets are asynchronous and enter a sync_2ff in each clock domain.
+# Each starts at its own domain's clock edge, the wire to the first stages
+# is bounded to one clk period and hold is not checked.
+set_input_delay 0 -clock clk      [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
+set resets [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency 941 -from $resets
+set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+# Every flop takes SI while shifting, so the functional crossings carry
+# nothing and their hold is not checked. The only chain hop between the
+# domains runs from ring_clk to clk through a lockup latch, which holds the
+# data for half a shift period. Setup stays timed at the shift period.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

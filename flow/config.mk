@@ -1,0 +1,98 @@
+# ============================================================================
+# config.mk : ORFS settings for hinge_slice on ASAP7
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = hinge_slice
+export DESIGN_NICKNAME = hinge_slice
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The behavioural SRAM models under rtl/macros/ serve simulation only, since
+# synthesis takes the macros as black boxes from their Liberty views.
+DESIGN_JSON := $(wildcard $(PROJECT_DIR)/design.json)
+FLOW_RTL ?= $(if $(DESIGN_JSON),$(shell jq -r '.files[]' $(DESIGN_JSON) | grep -v '^rtl/macros/'))
+FLOW_INC ?= $(if $(DESIGN_JSON),$(shell jq -r '.inc[]?' $(DESIGN_JSON)))
+
+export VERILOG_FILES        = $(foreach file,$(FLOW_RTL),$(abspath $(PROJECT_DIR)/$(file)))
+export VERILOG_INCLUDE_DIRS = $(foreach dir,$(FLOW_INC),$(abspath $(PROJECT_DIR)/$(dir)))
+export SDC_FILE             = $(PROJECT_DIR)/constraints/hinge_slice_func.sdc
+
+ifneq ($(TAPS),)
+export VERILOG_TOP_PARAMS = TAPS $(TAPS)
+export FLOW_VARIANT       = taps$(TAPS)
+endif
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The first Vt named gives the flops, ties and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export CORNER       = WC
+export CORNERS      = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The fakeregfile has no layout, so the GDS merge must accept it empty
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
+
+# The stock adder map (FAx1, HAxp5) gives adders too slow for this clock
+export ADDER_MAP_FILE =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ASPECT      = 2
+export FLOORPLAN_MARGIN      = 1.08
+
+# Keep-out around every macro, in which no row is made
+export FLOORPLAN_HALO    = 2
+export MACRO_ROWS_HALO_X = $(FLOORPLAN_HALO)
+export MACRO_ROWS_HALO_Y = $(FLOORPLAN_HALO)
+export MACRO_PLACE_HALO  = $(FLOORPLAN_HALO) $(FLOORPLAN_HALO)
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/power_grid.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/lane_placement.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so the constraints are read again after
+# it and timing is repaired there instead of inside the CTS step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SDC_FILE         = $(SDC_FILE)
+export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 20

@@ -1,0 +1,48 @@
+# ============================================================================
+# power_grid.tcl : M8/M9 mesh over M1/M2 rails
+# ============================================================================
+# Signals keep M1 to M7. The supply runs on M8 and M9, whose straps are the
+# block's pins, and reaches the rails through one lower strap layer: M5 is
+# the first vertical layer that crosses both the M2 rails and the M8 straps,
+# and it also crosses the M4 supply pins of the SRAMs.
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 3.8  -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 3.8  -pitch 10.8 -offset 2.7
+
+# The default via arrays on V5 to V8 are packed closer than the kit's cut
+# spacing rules allow, so those connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# Denser M5 straps over each macro, so that the narrowest one (8.36 um) gets
+# several of each net on its M4 pins. The offset keeps the outermost strap
+# off the macro's edge, where the pins end and no via fits.
+define_pdn_grid -name sram -voltage_domains CORE -macro -halo {2 2 2 2} \
+  -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
