@@ -89,7 +89,9 @@ set_input_delay 0 -clock clk      [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 set resets [get_ports {rst_n ring_rst_n}]
+# Asynchronous reset into the synchronizers: bound the wire to one clk period
 set_max_delay -ignore_clock_latency 941 -from $resets
+# The synchronizers take the reset at any phase, so hold is not checked
 set_false_path -hold -from $resets
 
 # ----------------------------------------------------------------------------

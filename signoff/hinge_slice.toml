@@ -5,7 +5,7 @@ include = "signoff/hinge_slice.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/hinge_slice/base/1_synth.v"
+synth = "build/flow/results/asap7/hinge_slice/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/hinge_slice/base/6_final.odb"
 gds   = "build/flow/results/asap7/hinge_slice/base/6_final.gds"
 
@@ -40,3 +40,109 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # ============================================================================
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Scan, inserted after synthesis
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into eight chains after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where chain 0 passes from ring_clk flops to clk flops"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset enters a two-flop synchronizer in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_fifo.write_gray", "u_config_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_fifo.entries"]
+reason = "FIFO words are read in clk only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "both resets are held inactive while the chains shift"
+
+# ============================================================================
+# Ports that the specification's limits leave to the implementation
+# ============================================================================
+# Scan ports, from the tester's scan interface on the north edge
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Clocks, resets and the scan enable
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ring_clk"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*rst_n"
+input_ns  = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_en"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# The stream and ring ports keep their functional budgets in scan shift
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.470]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
