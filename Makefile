@@ -87,3 +87,41 @@ flow-check-bad:
 
 clean-flow:
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/hinge_slice/$(FLOW_VARIANT))
+
+# ============================================================================
+# Verification
+# ============================================================================
+SIGNOFF_CONFIG = signoff/hinge_slice.toml
+
+.PHONY: unit signoff-function early ci
+
+unit:
+	$(MAKE) --no-print-directory -C tests/unit all
+
+# Bench, coverage and mutants on the RTL
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Constraints and taps on the placed database, every mode and corner
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+CI_STEPS = signoff-function unit reset-x place flow-check-bad early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+include tb/bench.mk

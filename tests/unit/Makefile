@@ -19,9 +19,9 @@ RING_SOURCES  := $(RTL)/ring_if.sv $(RTL)/config_fifo.sv $(RTL)/config_regs.sv $
 PASS_SOURCES  := $(RTL)/fading_gen.sv $(RTL)/corr_unit.sv $(RTL)/clock_gate.sv $(RTL)/sram_256x64.sv \
                  $(RTL)/macros/fakeram_256x64.sv $(ROOT)/tb/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: all macro_models ring_path coefficient_path
+.PHONY: all macro_models ring_path coefficient_path lane_multiplier
 
-all: macro_models ring_path coefficient_path
+all: macro_models ring_path coefficient_path lane_multiplier
 
 # ----------------------------------------------------------------------------
 # Macro models: overwrite, zero write to a power-up word, Icarus and Verilator
@@ -72,3 +72,14 @@ coefficient_path:
 	vvp -n $$folder/sim.vvp +folder=$$folder | tee $$folder/icarus.log; \
 	grep -q "^TESTBENCH DONE" $$folder/icarus.log; \
 	python3 coefficient_path.py check $$folder --taps 8
+
+# ----------------------------------------------------------------------------
+# Lane multiplier: every coefficient digit, full-scale corners, random operands
+# ----------------------------------------------------------------------------
+lane_multiplier:
+	mkdir -p $(BUILD)/lane_multiplier
+	verilator --binary -O3 -Wno-fatal -Wno-lint -Wno-style --top-module lane_multiplier_tb \
+	  -Mdir $(BUILD)/lane_multiplier/obj lane_multiplier_tb.sv $(RTL)/lane_multiplier.sv \
+	  > $(BUILD)/lane_multiplier/build.log
+	$(BUILD)/lane_multiplier/obj/Vlane_multiplier_tb | tee $(BUILD)/lane_multiplier/run.log
+	grep -qx "PASS" $(BUILD)/lane_multiplier/run.log
