@@ -124,4 +124,18 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ============================================================================
+# Layout picture
+# ============================================================================
+# runs/layout.png is generated from the latest database of the flow
+PICTURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/6_final.odb))
+
+.PHONY: picture
+
+picture:
+	test -f "$(PICTURE_ODB)"
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=$(FLOW_WORK)/layout_boxes.txt \
+	  openroad -no_splash -no_init -exit scripts/picture/dump_layout.tcl > $(FLOW_WORK)/layout_boxes.log 2>&1
+	python3 scripts/picture/draw_layout.py $(FLOW_WORK)/layout_boxes.txt runs/layout.png
+
 include tb/bench.mk
