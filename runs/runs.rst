@@ -1,0 +1,16 @@
+.. ============================================================================
+.. runs.rst : table of flow runs
+.. ============================================================================
+
+==========
+Flow runs
+==========
+
+Each run that decided something is listed below. Setup is at SS, hold at
+FF, both in ps. A dash marks a figure that the stage does not give.
+
+==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
+Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow   DRC    Area um2   Record
+==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
+1    255cdc9                global place -63.7    -4.30     -         -          -      13,407     r01
+==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

@@ -1,0 +1,64 @@
+# Hinge-MCE fading-channel slice
+
+`hinge_slice` is one 4x4 spatially correlated fading-channel slice for the emulator chip of a massive-MIMO tester. It maps four 12-bit complex user streams onto four 16-bit complex antenna streams through eight delay taps per antenna pair. Each tap's coefficients are the Kronecker product of receive and transmit root matrices with a Doppler-filtered fading matrix, refreshed every 2,048 cycles. The block is hardened flat on ASAP7 at 1.0625 GHz (941 ps), with two 256x128, three 256x64 and four 64x64 SRAM macros. Sixteen slices share a daisy-chained configuration ring.
+
+![Placed layout](runs/layout.png)
+
+The picture shows global placement at `TAPS = 8` (run 1): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
+
+**Status: not signed off.** The design has been placed but not routed. Timing at placement misses the clock by 63.7 ps.
+
+## Targets and results
+
+The figures are from commit 255cdc9 (RTL) and the runs named. "Open" means not yet measured or not yet met.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | WNS -63.7 ps at global placement | run 1 |
+| Hold at FF | met | open | |
+| Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s | bench `workload` |
+| Latency, constant | at most 48 cycles | 38 cycles in every run | bench |
+| Size | about 50,000 cells | 50,444 cells at synthesis, TAPS = 8 | run 1 |
+| Outline | 2:1, 54% starting utilization | 216.59 x 108.27 um core, 53.8% | run 1 |
+| Scan | 8 chains within 10% of the mean | 963 to 964 flops a chain | run 1 |
+| SLVT share | at most 28% of cells | 7.4% after placement | run 1 |
+| Static IR drop | 3% per rail | open | |
+| Routing | M1 to M7 signals, M8 and M9 power | open | |
+| Sign-off (`signoff run`) | SIGNOFF PASS | bench, coverage, mutants, early constraints pass | CI |
+
+## Building
+
+The project needs the machine's tools in place: the `signoff` command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, Python 3.11 with NumPy, and `jq`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off's bench, coverage and mutants, unit tests, the four-state reset run, the flow through global placement with its checks, and the early sign-off |
+| `make bench` | the ten bench runs on the RTL |
+| `make cases` | the bench's expected vectors from the reference model |
+| `make place` | synthesis, floorplan and global placement (`NUM_CORES`, default 8) |
+| `make cts`, `make route`, `make final` | the later flow stages |
+| `make picture` | `runs/layout.png` from the latest database |
+
+`make signoff` (every level to GDS, then the sign-off command and the project's own checks) is not in place yet.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification, interface, plan review findings, verification record |
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the macro models |
+| `model/` | bit-exact reference model |
+| `tb/`, `tests/` | testbench, case generator and cases, unit tests |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS settings and the floorplan, pin, macro, grid, scan, lane placement and clock scripts |
+| `scripts/` | checks on the placed design, layout picture |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `runs/` | run table and records |
+
+## Open items
+
+- Timing at placement: -63.7 ps at SS, in the correlation unit's multiplier, the lane accumulate, the fading interpolation and the output rounding.
+- Clock tree: the first tree needed more hold buffers than the repair allows (RSZ-0060).
+- Routing, GDS and a full sign-off run have not been done.
+- The project's own checks (scan shift simulation, SLVT share, lane placement results) are not written yet.
+- Nine mutants survive; each is argued in the verification record.
