@@ -139,3 +139,4 @@ picture:
 	python3 scripts/picture/draw_layout.py $(FLOW_WORK)/layout_boxes.txt runs/layout.png
 
 include tb/bench.mk
+include flow/checks.mk

@@ -1,0 +1,127 @@
+# ============================================================================
+# checks.mk : project checks that follow the sign-off command
+# ============================================================================
+# Included by the Makefile, whose flow variables (ORFS, FLOW_RESULTS,
+# FLOW_REPORTS, FLOW_CHECK_ENV, FLOW_CHECK) it uses.
+
+CHECKS_DIR   ?= build/checks
+CHECKS_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+CHECKS_CORES ?= 2
+
+CHECKS_OPENROAD = openroad -no_splash -no_init -exit -threads $(CHECKS_CORES)
+CHECKS_LIST     = $(FLOW_REPORTS)/lane_placement.txt
+
+CHECKS = scan-shift slvt-share final-floorplan lane-sites lane-rebuild
+
+.PHONY: project-checks $(CHECKS) $(addsuffix -bad,$(CHECKS))
+
+project-checks:
+	@failed=0; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "project checks: $$failed of $(words $(CHECKS)) failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+scan-shift:
+	mkdir -p $(CHECKS_DIR)/scan_shift
+	CHECKS_CORES=$(CHECKS_CORES) python3 scripts/checks/scan_shift.py $(CHECKS_ODB) $(CHECKS_DIR)/scan_shift 2>&1 \
+	  | tee $(CHECKS_DIR)/scan_shift.log
+
+# A scan flop whose enable is tied low loads its functional input in shift
+scan-shift-bad:
+	mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	CHECK_ODB=$(CHECKS_ODB) CHECK_BAD=$(CHECKS_DIR)/scan_shift_bad/bad.odb \
+	  $(CHECKS_OPENROAD) tests/cases/scan_shift/scan_enable_low.tcl
+	! CHECKS_CORES=$(CHECKS_CORES) python3 scripts/checks/scan_shift.py $(CHECKS_DIR)/scan_shift_bad/bad.odb $(CHECKS_DIR)/scan_shift_bad 2>&1 \
+	  | tee $(CHECKS_DIR)/scan_shift_bad.log
+	grep -q '^FAIL scan_shift' $(CHECKS_DIR)/scan_shift_bad.log
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+slvt-share:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(CHECKS_ODB) $(CHECKS_OPENROAD) scripts/checks/slvt_share.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/slvt_share.log
+
+slvt-share-bad:
+	mkdir -p $(CHECKS_DIR)/slvt_share_bad
+	CHECK_ODB=$(CHECKS_ODB) CHECK_BAD=$(CHECKS_DIR)/slvt_share_bad/bad.odb \
+	  $(CHECKS_OPENROAD) tests/cases/slvt_share/swap_to_slvt.tcl
+	! CHECK_ODB=$(CHECKS_DIR)/slvt_share_bad/bad.odb $(CHECKS_OPENROAD) scripts/checks/slvt_share.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/slvt_share_bad.log
+	grep -q '^FAIL slvt_share' $(CHECKS_DIR)/slvt_share_bad.log
+
+# ============================================================================
+# Outline, pin sides and macro orientation on the final database
+# ============================================================================
+# check_placed.tcl reads 3_3_place_gp.odb and 1_synth.odb from one folder,
+# so the final database is linked there under the placed name.
+CHECKS_FINAL = $(CHECKS_DIR)/final_floorplan
+
+final-floorplan:
+	mkdir -p $(CHECKS_FINAL)
+	test -f $(CHECKS_ODB) || { echo "FAIL final_floorplan - cannot run: no database $(CHECKS_ODB)"; exit 1; }
+	ln -sf $(abspath $(CHECKS_ODB)) $(CHECKS_FINAL)/3_3_place_gp.odb
+	ln -sf $(abspath $(FLOW_RESULTS)/1_synth.odb) $(CHECKS_FINAL)/1_synth.odb
+	$(FLOW_CHECK_ENV) FLOW_RESULTS=$(CHECKS_FINAL) $(FLOW_CHECK) > $(CHECKS_FINAL)/check_placed.log 2>&1 || true
+	python3 scripts/checks/final_floorplan.py $(CHECKS_FINAL)/check_placed.log 2>&1 \
+	  | tee $(CHECKS_DIR)/final_floorplan.log
+
+CHECKS_FINAL_BAD = $(CHECKS_DIR)/final_floorplan_bad
+
+final-floorplan-bad:
+	mkdir -p $(CHECKS_FINAL_BAD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_BAD=$(CHECKS_FINAL_BAD)/3_3_place_gp.odb \
+	  $(CHECKS_OPENROAD) tests/cases/final_floorplan/faults.tcl
+	ln -sf $(abspath $(FLOW_RESULTS)/1_synth.odb) $(CHECKS_FINAL_BAD)/1_synth.odb
+	$(FLOW_CHECK_ENV) FLOW_RESULTS=$(CHECKS_FINAL_BAD) $(FLOW_CHECK) > $(CHECKS_FINAL_BAD)/check_placed.log 2>&1 || true
+	! python3 scripts/checks/final_floorplan.py $(CHECKS_FINAL_BAD)/check_placed.log 2>&1 \
+	  | tee $(CHECKS_DIR)/final_floorplan_bad.log
+	for check in utilization pin_sides macro_orientation; do \
+	  grep -q "^FAIL $$check" $(CHECKS_DIR)/final_floorplan_bad.log || { echo "final-floorplan-bad: $$check passed a fault"; exit 1; }; \
+	done
+
+# ============================================================================
+# Lane registers on their sites after the tree and routing
+# ============================================================================
+lane-sites:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(CHECKS_ODB) LANE_LIST=$(CHECKS_LIST) $(CHECKS_OPENROAD) scripts/checks/lane_sites.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/lane_sites.log
+
+lane-sites-bad:
+	mkdir -p $(CHECKS_DIR)/lane_sites_bad
+	CHECK_ODB=$(CHECKS_ODB) LANE_LIST=$(CHECKS_LIST) CHECK_BAD=$(CHECKS_DIR)/lane_sites_bad/bad.odb \
+	  $(CHECKS_OPENROAD) tests/cases/lane_sites/move_register.tcl
+	! CHECK_ODB=$(CHECKS_DIR)/lane_sites_bad/bad.odb LANE_LIST=$(CHECKS_LIST) \
+	  $(CHECKS_OPENROAD) scripts/checks/lane_sites.tcl 2>&1 | tee $(CHECKS_DIR)/lane_sites_bad.log
+	grep -q '^FAIL lane_sites' $(CHECKS_DIR)/lane_sites_bad.log
+
+# ============================================================================
+# Lane placement rebuilt from a fresh netlist
+# ============================================================================
+# Synthesis, floorplan and the lane placement step run again in a scratch
+# work folder, and the two register lists must agree line for line.
+CHECKS_REBUILD      = $(CHECKS_DIR)/rebuild
+CHECKS_REBUILT_LIST = $(CHECKS_REBUILD)/reports/asap7/hinge_slice/$(FLOW_VARIANT)/lane_placement.txt
+
+lane-rebuild:
+	rm -rf $(CHECKS_REBUILD)
+	mkdir -p $(CHECKS_REBUILD)
+	$(ORFS) WORK_HOME=$(CHECKS_REBUILD) NUM_CORES=$(CHECKS_CORES) 3_1_place_gp_skip_io \
+	  > $(CHECKS_REBUILD)/flow.log 2>&1 || echo "lane-rebuild: the flow stopped, see $(CHECKS_REBUILD)/flow.log"
+	python3 scripts/checks/lane_rebuild.py $(CHECKS_LIST) $(CHECKS_REBUILT_LIST) 2>&1 \
+	  | tee $(CHECKS_DIR)/lane_rebuild.log
+
+# The rebuilt list with one register moved a column east must not compare
+lane-rebuild-bad:
+	mkdir -p $(CHECKS_DIR)/lane_rebuild_bad
+	python3 tests/cases/lane_rebuild/shift_register.py $(CHECKS_LIST) $(CHECKS_DIR)/lane_rebuild_bad/lane_placement.txt
+	! python3 scripts/checks/lane_rebuild.py $(CHECKS_LIST) $(CHECKS_DIR)/lane_rebuild_bad/lane_placement.txt 2>&1 \
+	  | tee $(CHECKS_DIR)/lane_rebuild_bad.log
+	grep -q '^FAIL lane_rebuild' $(CHECKS_DIR)/lane_rebuild_bad.log
