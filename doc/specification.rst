@@ -285,11 +285,13 @@ for row ``r`` of column ``t`` reads root words ``16k + 8 + 2r`` and
 column ``t``. The roots memory is read in the first two cycles of each group,
 and the other cycles are free for root writes. The MAC pipeline registers
 its operands 3 cycles after issue, the partial products at 4, the complex sum
-at 5 and the accumulator at 6, and writes the coefficient at 7.
+at 5 and the accumulator at 6, and writes the coefficient at 7. The partial
+products and the complex sum are held in carry-save form.
 
-The fading generator reads the endpoints of one tap in a 10-cycle burst from
-both state memories and hands the matrix over. The correlation unit releases
-it with the last MAC of P3. In a pass with ``j = 15`` a sweep of 32 biquad
+The fading generator reads the endpoints of one tap in an 11-cycle burst
+from both state memories and hands the matrix over. The first burst of a
+pass starts at the pass start, and each later one once the correlation unit
+has released the previous matrix, which it does with the last MAC of P3. In a pass with ``j = 15`` a sweep of 32 biquad
 steps follows each burst, one step every 3 cycles, in pair order with I
 before Q.
 

@@ -154,14 +154,37 @@ module conv_lane (
                       | (acc_re[3][28:0] & product_re_carry[28:0])
                       | (product_re_sum[28:0] & product_re_carry[28:0]);
   assign row_carry_re = {majority_re, 1'b0};
-  assign total_re     = row_sum_re + row_carry_re;
 
   assign row_sum_im   = acc_im[3] ^ product_im_sum ^ product_im_carry;
   assign majority_im  = (acc_im[3][28:0] & product_im_sum[28:0])
                       | (acc_im[3][28:0] & product_im_carry[28:0])
                       | (product_im_sum[28:0] & product_im_carry[28:0]);
   assign row_carry_im = {majority_im, 1'b0};
-  assign total_im     = row_sum_im + row_carry_im;
+
+  // Kogge-Stone adders. The prefix nodes are kept, because the mapper
+  // otherwise trades the tree for a smaller adder that misses the clock
+  // between the fixed register columns.
+  (* keep *) logic [29:0] re_generate [6];
+  (* keep *) logic [29:0] re_propagate [6];
+  (* keep *) logic [29:0] im_generate [6];
+  (* keep *) logic [29:0] im_propagate [6];
+
+  assign re_generate[0]  = row_sum_re & row_carry_re;
+  assign re_propagate[0] = row_sum_re ^ row_carry_re;
+  assign im_generate[0]  = row_sum_im & row_carry_im;
+  assign im_propagate[0] = row_sum_im ^ row_carry_im;
+
+  for (genvar level = 1; level < 6; level++) begin : g_prefix
+    assign re_generate[level]  = re_generate[level-1]
+                               | (re_propagate[level-1] & (re_generate[level-1] << (1 << (level - 1))));
+    assign re_propagate[level] = re_propagate[level-1] & (re_propagate[level-1] << (1 << (level - 1)));
+    assign im_generate[level]  = im_generate[level-1]
+                               | (im_propagate[level-1] & (im_generate[level-1] << (1 << (level - 1))));
+    assign im_propagate[level] = im_propagate[level-1] & (im_propagate[level-1] << (1 << (level - 1)));
+  end
+
+  assign total_re = re_propagate[0] ^ {re_generate[5][28:0], 1'b0};
+  assign total_im = im_propagate[0] ^ {im_generate[5][28:0], 1'b0};
 
   always_ff @(posedge pipeline_clk) begin
     acc_re[0] <= total_re;

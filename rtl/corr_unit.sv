@@ -26,6 +26,85 @@ module corr_unit #(
 
   localparam int LANES = TAPS / 2;
 
+  // Sign extension of the six Booth rows of a product, modulo 2^42, the
+  // accumulator width. Row 0 carries its own extension, so the constant
+  // starts at bit 30 and fits in the free high bits of row 1.
+  localparam logic [41:0] SIGN_CONSTANT = 42'h3D5_4000_0000;
+
+  typedef struct packed {
+    logic [5:0] negative;
+    logic [5:0] two;
+    logic [5:0] one;
+  } booth_digits;
+
+  typedef struct packed {
+    logic [41:0] sum;
+    logic [41:0] carry;
+  } carry_save;
+
+  // ===========================================================================
+  // Functions
+  // ===========================================================================
+
+  function automatic booth_digits booth_recode(input logic [11:0] value);
+    logic [12:0] padded;
+    logic [5:0]  one;
+    logic [5:0]  two;
+    logic [5:0]  negative;
+    padded = {value, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      one[digit]      = padded[2*digit+1] ^ padded[2*digit];
+      two[digit]      = (padded[2*digit+2] & ~padded[2*digit+1] & ~padded[2*digit])
+                      | (~padded[2*digit+2] & padded[2*digit+1] & padded[2*digit]);
+      negative[digit] = padded[2*digit+2];
+    end
+    return {negative, two, one};
+  endfunction
+
+  function automatic carry_save compress(input logic [41:0] a,
+                                         input logic [41:0] b,
+                                         input logic [41:0] c);
+    logic [41:0] majority;
+    majority       = (a & b) | (a & c) | (b & c);
+    compress.sum   = a ^ b ^ c;
+    compress.carry = majority << 1;
+  endfunction
+
+  // Root times term as two rows whose sum, plus the +1 of a negative top
+  // digit at bit 10, is the product modulo 2^42. That +1 is added with the
+  // complex sum, because no row has bit 10 free.
+  function automatic carry_save booth_product(input booth_digits digits,
+                                              input logic [26:0] term);
+    logic [5:0]  one;
+    logic [5:0]  two;
+    logic [5:0]  negative;
+    logic [27:0] selected;
+    logic [27:0] value;
+    logic [41:0] rows [6];
+    carry_save   upper;
+    carry_save   lower;
+    carry_save   merged;
+
+    one      = digits.one;
+    two      = digits.two;
+    negative = digits.negative;
+    for (int digit = 0; digit < 6; digit++) begin
+      selected = ({28{one[digit]}} & {term[26], term}) | ({28{two[digit]}} & {term, 1'b0});
+      value    = selected ^ {28{negative[digit]}};
+      if (digit == 0)
+        rows[digit] = 42'({~value[27], value[27], value});
+      else
+        rows[digit] = (42'({~value[27], value[26:0]}) << (2 * digit))
+                    | (42'(negative[digit-1]) << (2 * digit - 2));
+    end
+    rows[1] = rows[1] | SIGN_CONSTANT;
+
+    lower  = compress(rows[0], rows[1], rows[2]);
+    upper  = compress(rows[3], rows[4], rows[5]);
+    merged = compress(lower.sum, lower.carry, upper.sum);
+    return compress(merged.sum, merged.carry, upper.carry);
+  endfunction
+
   // ===========================================================================
   // Sequencer
   // ===========================================================================
@@ -199,12 +278,13 @@ module corr_unit #(
     .gated_clk   (pipeline_clk)
   );
 
-  // Operands: a root entry and a 27-bit entry of G or of the P column
+  // Operands: a root entry, recoded for the multiplier, and a 27-bit entry
+  // of G or of the P column
   logic        [53:0] product_column [2][4];
   logic        [23:0] root_entry;
   logic        [23:0] fading_entry;
-  logic signed [11:0] root_re;
-  logic signed [11:0] root_im;
+  booth_digits        root_re;
+  booth_digits        root_im;
   logic signed [26:0] term_re;
   logic signed [26:0] term_im;
 
@@ -214,8 +294,8 @@ module corr_unit #(
                       & (control_row[2] == 2'd3) & (control_term[2] == 2'd3);
 
   always_ff @(posedge pipeline_clk) begin
-    root_re <= root_entry[11:0];
-    root_im <= root_entry[23:12];
+    root_re <= booth_recode(root_entry[11:0]);
+    root_im <= booth_recode(root_entry[23:12]);
     if (control_product[2]) begin
       term_re <= 27'($signed(fading_entry[11:0]));
       term_im <= 27'($signed(fading_entry[23:12]));
@@ -225,46 +305,84 @@ module corr_unit #(
     end
   end
 
-  // Partial products, each 12 bits by the low 14 or high 13 bits of the term
-  logic signed [25:0] re_re_low;
-  logic signed [24:0] re_re_high;
-  logic signed [25:0] im_im_low;
-  logic signed [24:0] im_im_high;
-  logic signed [25:0] re_im_low;
-  logic signed [24:0] re_im_high;
-  logic signed [25:0] im_re_low;
-  logic signed [24:0] im_re_high;
+  // Partial products in carry-save form
+  carry_save re_re;
+  carry_save im_im;
+  carry_save re_im;
+  carry_save im_re;
+  logic      root_re_negative;
+  logic      root_im_negative;
 
   always_ff @(posedge pipeline_clk) begin
-    re_re_low  <= root_re * $signed({1'b0, term_re[13:0]});
-    re_re_high <= root_re * $signed(term_re[26:14]);
-    im_im_low  <= root_im * $signed({1'b0, term_im[13:0]});
-    im_im_high <= root_im * $signed(term_im[26:14]);
-    re_im_low  <= root_re * $signed({1'b0, term_im[13:0]});
-    re_im_high <= root_re * $signed(term_im[26:14]);
-    im_re_low  <= root_im * $signed({1'b0, term_re[13:0]});
-    im_re_high <= root_im * $signed(term_re[26:14]);
+    re_re            <= booth_product(root_re, term_re);
+    im_im            <= booth_product(root_im, term_im);
+    re_im            <= booth_product(root_re, term_im);
+    im_re            <= booth_product(root_im, term_re);
+    root_re_negative <= root_re.negative[5];
+    root_im_negative <= root_im.negative[5];
   end
 
-  // Complex product, exact in 40 bits
-  logic signed [39:0] sum_re;
-  logic signed [39:0] sum_im;
+  // Complex sum in carry-save form. The two rows of im x im are subtracted
+  // as their complements plus one each, and the +1 of each top digit goes
+  // into the correction row.
+  carry_save   complex_re;
+  carry_save   complex_im;
+  logic [41:0] correction_re;
+  logic [41:0] correction_im;
+  carry_save   real_upper;
+  carry_save   real_merged;
+  carry_save   imaginary_upper;
+  carry_save   imaginary_merged;
+
+  assign correction_re = 42'd2 + (42'(root_re_negative) << 10) - (42'(root_im_negative) << 10);
+  assign correction_im = (42'(root_re_negative) << 10) + (42'(root_im_negative) << 10);
+
+  assign real_upper       = compress(re_re.sum, re_re.carry, ~im_im.sum);
+  assign real_merged      = compress(real_upper.sum, real_upper.carry, ~im_im.carry);
+  assign imaginary_upper  = compress(re_im.sum, re_im.carry, im_re.sum);
+  assign imaginary_merged = compress(imaginary_upper.sum, imaginary_upper.carry, im_re.carry);
 
   always_ff @(posedge pipeline_clk) begin
-    sum_re <= ((40'(re_re_high) - 40'(im_im_high)) <<< 14) + 40'(re_re_low) - 40'(im_im_low);
-    sum_im <= ((40'(re_im_high) + 40'(im_re_high)) <<< 14) + 40'(re_im_low) + 40'(im_re_low);
+    complex_re <= compress(real_merged.sum, real_merged.carry, correction_re);
+    complex_im <= compress(imaginary_merged.sum, imaginary_merged.carry, correction_im);
   end
 
   // Accumulate four products; the first of a group starts from zero.
   logic signed [41:0] accumulator_re;
   logic signed [41:0] accumulator_im;
   logic               first_term;
+  carry_save          accumulate_re;
+  carry_save          accumulate_im;
 
-  assign first_term = control_term[5] == 2'd0;
+  assign first_term    = control_term[5] == 2'd0;
+  assign accumulate_re = compress(first_term ? 42'd0 : accumulator_re, complex_re.sum, complex_re.carry);
+  assign accumulate_im = compress(first_term ? 42'd0 : accumulator_im, complex_im.sum, complex_im.carry);
+
+  // Kogge-Stone adders for the accumulators. The prefix nodes are kept,
+  // because the mapper otherwise trades the tree for a smaller adder that
+  // misses the clock once placed.
+  (* keep *) logic [41:0] re_generate [7];
+  (* keep *) logic [41:0] re_propagate [7];
+  (* keep *) logic [41:0] im_generate [7];
+  (* keep *) logic [41:0] im_propagate [7];
+
+  assign re_generate[0]  = accumulate_re.sum & accumulate_re.carry;
+  assign re_propagate[0] = accumulate_re.sum ^ accumulate_re.carry;
+  assign im_generate[0]  = accumulate_im.sum & accumulate_im.carry;
+  assign im_propagate[0] = accumulate_im.sum ^ accumulate_im.carry;
+
+  for (genvar level = 1; level < 7; level++) begin : g_prefix
+    assign re_generate[level]  = re_generate[level-1]
+                               | (re_propagate[level-1] & (re_generate[level-1] << (1 << (level - 1))));
+    assign re_propagate[level] = re_propagate[level-1] & (re_propagate[level-1] << (1 << (level - 1)));
+    assign im_generate[level]  = im_generate[level-1]
+                               | (im_propagate[level-1] & (im_generate[level-1] << (1 << (level - 1))));
+    assign im_propagate[level] = im_propagate[level-1] & (im_propagate[level-1] << (1 << (level - 1)));
+  end
 
   always_ff @(posedge pipeline_clk) begin
-    accumulator_re <= (first_term ? 42'sd0 : accumulator_re) + 42'(sum_re);
-    accumulator_im <= (first_term ? 42'sd0 : accumulator_im) + 42'(sum_im);
+    accumulator_re <= re_propagate[0] ^ {re_generate[6][40:0], 1'b0};
+    accumulator_im <= im_propagate[0] ^ {im_generate[6][40:0], 1'b0};
   end
 
   // ===========================================================================

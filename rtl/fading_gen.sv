@@ -34,6 +34,22 @@ module fading_gen #(
   localparam int STATE_WRITE    = 11;
   localparam int ENDPOINT_WRITE = 12;
 
+  // Sign extension of the eight Booth rows of a biquad product, modulo 2^32.
+  // Row 0 carries its own extension, so the constant starts at bit 19 and
+  // fits in the free high bits of row 1.
+  localparam logic [31:0] SIGN_CONSTANT = 32'hAAA8_0000;
+
+  typedef struct packed {
+    logic [7:0] negative;
+    logic [7:0] two;
+    logic [7:0] one;
+  } booth_digits;
+
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } carry_save;
+
   typedef enum logic [2:0] {
     CLEAR,
     IDLE,
@@ -41,6 +57,74 @@ module fading_gen #(
     BURST,
     STEP
   } phase_t;
+
+  // ===========================================================================
+  // Functions
+  // ===========================================================================
+
+  function automatic booth_digits booth_recode(input logic [15:0] value);
+    logic [16:0] padded;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+    padded = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      one[digit]      = padded[2*digit+1] ^ padded[2*digit];
+      two[digit]      = (padded[2*digit+2] & ~padded[2*digit+1] & ~padded[2*digit])
+                      | (~padded[2*digit+2] & padded[2*digit+1] & padded[2*digit]);
+      negative[digit] = padded[2*digit+2];
+    end
+    return {negative, two, one};
+  endfunction
+
+  function automatic carry_save compress(input logic [31:0] a,
+                                         input logic [31:0] b,
+                                         input logic [31:0] c);
+    logic [31:0] majority;
+    majority       = (a & b) | (a & c) | (b & c);
+    compress.sum   = a ^ b ^ c;
+    compress.carry = majority << 1;
+  endfunction
+
+  // Coefficient times sample as two rows whose sum is the product modulo 2^32
+  function automatic carry_save booth_product(input booth_digits digits,
+                                              input logic [15:0] sample);
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+    logic [16:0] selected;
+    logic [16:0] value;
+    logic [31:0] rows [9];
+    carry_save   first;
+    carry_save   second;
+    carry_save   third;
+    carry_save   fourth;
+    carry_save   fifth;
+    carry_save   sixth;
+
+    one      = digits.one;
+    two      = digits.two;
+    negative = digits.negative;
+    for (int digit = 0; digit < 8; digit++) begin
+      selected = ({17{one[digit]}} & {sample[15], sample}) | ({17{two[digit]}} & {sample, 1'b0});
+      value    = selected ^ {17{negative[digit]}};
+      if (digit == 0)
+        rows[digit] = 32'({~value[16], value[16], value});
+      else
+        rows[digit] = (32'({~value[16], value[15:0]}) << (2 * digit))
+                    | (32'(negative[digit-1]) << (2 * digit - 2));
+    end
+    rows[1] = rows[1] | SIGN_CONSTANT;
+    rows[8] = 32'(negative[7]) << 14;
+
+    first  = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], rows[4], rows[5]);
+    third  = compress(rows[6], rows[7], rows[8]);
+    fourth = compress(first.sum, first.carry, second.sum);
+    fifth  = compress(second.carry, third.sum, third.carry);
+    sixth  = compress(fourth.sum, fourth.carry, fifth.sum);
+    return compress(sixth.sum, sixth.carry, fifth.carry);
+  endfunction
 
   // ===========================================================================
   // Sequencing
@@ -89,7 +173,7 @@ module fading_gen #(
             phase <= BURST;
         end
         BURST: begin
-          if (burst_count == 4'd9) begin
+          if (burst_count == 4'd10) begin
             if (stepping)
               phase <= STEP;
             else if (last_tap) begin
@@ -108,9 +192,11 @@ module fading_gen #(
               phase <= WAIT;
           end
         end
+        // The matrix of the last pass was released before that pass ended,
+        // so the first burst need not wait.
         default: begin
           if (pass_start) begin
-            phase       <= WAIT;
+            phase       <= BURST;
             fading_busy <= 1'b1;
           end
         end
@@ -121,7 +207,7 @@ module fading_gen #(
   always_ff @(posedge clk) begin
     if (pass_start)
       tap <= '0;
-    else if ((phase == BURST && burst_count == 4'd9 && !stepping) || (phase == STEP && sweep_done))
+    else if ((phase == BURST && burst_count == 4'd10 && !stepping) || (phase == STEP && sweep_done))
       tap <= tap + 4'd1;
   end
 
@@ -276,17 +362,18 @@ module fading_gen #(
     logic signed [11:0] second;
     logic signed [12:0] difference;
     logic signed [11:0] start;
+    logic        [11:0] interpolated;
 
     assign first  = read_word[component / 2][12*(component % 2) +: 12];
     assign second = read_word[component / 2][24 + 12*(component % 2) +: 12];
 
     always_ff @(posedge burst_clk) begin
-      difference <= 13'(second) - 13'(first);
-      start      <= first;
+      difference   <= 13'(second) - 13'(first);
+      start        <= first;
+      interpolated <= 12'(((18'(start) <<< 4) + 18'(difference) * $signed({1'b0, position}) + 18'sd8) >>> 4);
     end
 
-    assign pair_value[12*component +: 12] =
-      12'(((18'(start) <<< 4) + 18'(difference) * $signed({1'b0, position}) + 18'sd8) >>> 4);
+    assign pair_value[12*component +: 12] = interpolated;
   end
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair
@@ -295,7 +382,7 @@ module fading_gen #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (phase == BURST && burst_count == 4'(pair + 2)),
+      .enable      (phase == BURST && burst_count == 4'(pair + 3)),
       .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
@@ -311,7 +398,7 @@ module fading_gen #(
   always_ff @(posedge clk) begin
     if (clk_reset)
       fading_valid <= 1'b0;
-    else if (phase == BURST && burst_count == 4'd9)
+    else if (phase == BURST && burst_count == 4'd10)
       fading_valid <= 1'b1;
     else if (fading_ready)
       fading_valid <= 1'b0;
@@ -394,14 +481,12 @@ module fading_gen #(
 
   logic signed [14:0] gaussian;
   logic signed [14:0] gaussian_delayed;
-  logic signed [15:0] feed_coefficient;
+  booth_digits        feed_coefficient;
   logic signed [14:0] feed_input;
-  logic signed [23:0] feed_low;
-  logic signed [22:0] feed_high;
+  carry_save          feed_rows;
   logic signed [30:0] feed_product;
-  logic signed [15:0] back_coefficient;
-  logic signed [23:0] back_low;
-  logic signed [23:0] back_high;
+  booth_digits        back_coefficient;
+  carry_save          back_rows;
   logic signed [31:0] back_product;
   logic signed [32:0] accumulator;
   logic signed [15:0] filter_output;
@@ -417,40 +502,82 @@ module fading_gen #(
   // Feed-forward operands b0, b1, b2 at token stages 2, 6 and 7
   always_ff @(posedge step_clk) begin
     if (token_valid[OUTPUT_LOAD]) begin
-      feed_coefficient <= tap_coefficients[16 +: 16];
+      feed_coefficient <= booth_recode(tap_coefficients[16 +: 16]);
       feed_input       <= gaussian_delayed;
     end else if (token_valid[SECOND_LOAD]) begin
-      feed_coefficient <= tap_coefficients[32 +: 16];
+      feed_coefficient <= booth_recode(tap_coefficients[32 +: 16]);
       feed_input       <= gaussian_delayed;
     end else begin
-      feed_coefficient <= tap_coefficients[0 +: 16];
+      feed_coefficient <= booth_recode(tap_coefficients[0 +: 16]);
       feed_input       <= gaussian;
     end
   end
 
   always_ff @(posedge step_clk) begin
-    feed_low     <= feed_coefficient * $signed({1'b0, feed_input[7:0]});
-    feed_high    <= feed_coefficient * $signed(feed_input[14:8]);
-    feed_product <= (31'(feed_high) <<< 8) + 31'(feed_low);
+    feed_rows    <= booth_product(feed_coefficient, 16'(feed_input));
+    feed_product <= 31'(feed_rows.sum + feed_rows.carry);
   end
 
   // Feedback operands a1, a2 at token stages 6 and 7
   always_ff @(posedge step_clk) begin
     if (token_valid[SECOND_LOAD])
-      back_coefficient <= tap_coefficients[64 +: 16];
+      back_coefficient <= booth_recode(tap_coefficients[64 +: 16]);
     else
-      back_coefficient <= tap_coefficients[48 +: 16];
+      back_coefficient <= booth_recode(tap_coefficients[48 +: 16]);
   end
 
   always_ff @(posedge step_clk) begin
-    back_low     <= back_coefficient * $signed({1'b0, filter_output[7:0]});
-    back_high    <= back_coefficient * $signed(filter_output[15:8]);
-    back_product <= (32'(back_high) <<< 8) + 32'(back_low);
+    back_rows    <= booth_product(back_coefficient, filter_output);
+    back_product <= back_rows.sum + back_rows.carry;
   end
 
-  // acc = b0 x + s1
+  // acc = b0 x + s1 and b1 x - a1 y + s2 on Kogge-Stone adders. The prefix
+  // nodes are kept, because the mapper otherwise trades the tree for a
+  // smaller adder that misses the clock once placed.
+  logic [32:0] accumulator_left;
+  logic [32:0] accumulator_right;
+  logic [32:0] feed_extended;
+  logic [32:0] back_negated;
+  logic [32:0] state_two_extended;
+  logic [32:0] state_majority;
+  logic [32:0] state_left;
+  logic [32:0] state_right;
+
+  assign accumulator_left  = 33'(feed_product);
+  assign accumulator_right = 33'($signed(state_word[31:0]));
+
+  // The subtraction's +1 goes into the free bit 0 of the carry row.
+  assign feed_extended      = 33'(feed_product);
+  assign back_negated       = ~33'(back_product);
+  assign state_two_extended = 33'(state_two);
+  assign state_majority     = (feed_extended & back_negated) | (feed_extended & state_two_extended)
+                            | (back_negated & state_two_extended);
+  assign state_left         = feed_extended ^ back_negated ^ state_two_extended;
+  assign state_right        = {state_majority[31:0], 1'b1};
+
+  (* keep *) logic [32:0] accumulator_generate [7];
+  (* keep *) logic [32:0] accumulator_propagate [7];
+  (* keep *) logic [32:0] state_generate [7];
+  (* keep *) logic [32:0] state_propagate [7];
+
+  assign accumulator_generate[0]  = accumulator_left & accumulator_right;
+  assign accumulator_propagate[0] = accumulator_left ^ accumulator_right;
+  assign state_generate[0]        = state_left & state_right;
+  assign state_propagate[0]       = state_left ^ state_right;
+
+  for (genvar level = 1; level < 7; level++) begin : g_prefix
+    assign accumulator_generate[level]  = accumulator_generate[level-1]
+                                        | (accumulator_propagate[level-1]
+                                           & (accumulator_generate[level-1] << (1 << (level - 1))));
+    assign accumulator_propagate[level] = accumulator_propagate[level-1]
+                                        & (accumulator_propagate[level-1] << (1 << (level - 1)));
+    assign state_generate[level]        = state_generate[level-1]
+                                        | (state_propagate[level-1] & (state_generate[level-1] << (1 << (level - 1))));
+    assign state_propagate[level]       = state_propagate[level-1] & (state_propagate[level-1] << (1 << (level - 1)));
+  end
+
   always_ff @(posedge step_clk) begin
-    accumulator <= 33'(feed_product) + 33'($signed(state_word[31:0]));
+    accumulator <= accumulator_propagate[0] ^ {accumulator_generate[6][31:0], 1'b0};
   end
 
   // s1 = sat32(b1 x - a1 y + s2), s2 = b2 x - a2 y
@@ -460,7 +587,7 @@ module fading_gen #(
                              : {state_sum[32], {31{~state_sum[32]}}};
 
   always_ff @(posedge step_clk) begin
-    state_sum    <= 33'(feed_product) - 33'(back_product) + 33'(state_two);
+    state_sum    <= state_propagate[0] ^ {state_generate[6][31:0], 1'b0};
     // b2 x - a2 y stays within 2^30 + 2^29, so it needs no saturation.
     state_result <= {32'(feed_product) - back_product, state_one_saturated};
   end

@@ -127,8 +127,30 @@ module output_reduce #(
   logic [15:0] result_re;
   logic [15:0] result_im;
 
-  assign total_re  = reduce_re_sum + reduce_re_carry;
-  assign total_im  = reduce_im_sum + reduce_im_carry;
+  // Kogge-Stone adders. The prefix nodes are kept, because the mapper
+  // otherwise trades the tree for a smaller adder that misses the clock once
+  // placed.
+  (* keep *) logic [29:0] re_generate [6];
+  (* keep *) logic [29:0] re_propagate [6];
+  (* keep *) logic [29:0] im_generate [6];
+  (* keep *) logic [29:0] im_propagate [6];
+
+  assign re_generate[0]  = reduce_re_sum & reduce_re_carry;
+  assign re_propagate[0] = reduce_re_sum ^ reduce_re_carry;
+  assign im_generate[0]  = reduce_im_sum & reduce_im_carry;
+  assign im_propagate[0] = reduce_im_sum ^ reduce_im_carry;
+
+  for (genvar level = 1; level < 6; level++) begin : g_prefix
+    assign re_generate[level]  = re_generate[level-1]
+                               | (re_propagate[level-1] & (re_generate[level-1] << (1 << (level - 1))));
+    assign re_propagate[level] = re_propagate[level-1] & (re_propagate[level-1] << (1 << (level - 1)));
+    assign im_generate[level]  = im_generate[level-1]
+                               | (im_propagate[level-1] & (im_generate[level-1] << (1 << (level - 1))));
+    assign im_propagate[level] = im_propagate[level-1] & (im_propagate[level-1] << (1 << (level - 1)));
+  end
+
+  assign total_re  = re_propagate[0] ^ {re_generate[5][28:0], 1'b0};
+  assign total_im  = im_propagate[0] ^ {im_generate[5][28:0], 1'b0};
   assign result_re = saturate(total_re[29:11]);
   assign result_im = saturate(total_im[29:11]);
 
