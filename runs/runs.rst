@@ -13,4 +13,5 @@ FF, both in ps. A dash marks a figure that the stage does not give.
 Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow   DRC    Area um2   Record
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
 1    255cdc9                global place -63.7    -4.30     -         -          -      13,407     r01
+2    7b6261e                global place +79.5    0.00      -         -          -      12,777     r02
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
