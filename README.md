@@ -4,23 +4,23 @@
 
 ![Placed layout](runs/layout.png)
 
-The picture shows global placement at `TAPS = 8` (run 1): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
+The picture shows global placement at `TAPS = 8` (run 2): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off.** The design has been placed but not routed. Timing at placement misses the clock by 63.7 ps.
+**Status: not signed off.** The design has been placed but not routed. Setup at SS is met at global placement with 79.5 ps to spare.
 
 ## Targets and results
 
-The figures are from commit 255cdc9 (RTL) and the runs named. "Open" means not yet measured or not yet met.
+The figures are from commit 7b6261e (RTL) and the runs named. "Open" means not yet measured or not yet met.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | WNS -63.7 ps at global placement | run 1 |
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | WNS +79.5 ps, TNS 0 at global placement | run 2 |
 | Hold at FF | met | open | |
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s | bench `workload` |
 | Latency, constant | at most 48 cycles | 38 cycles in every run | bench |
-| Size | about 50,000 cells | 50,444 cells at synthesis, TAPS = 8 | run 1 |
-| Outline | 2:1, 54% starting utilization | 216.59 x 108.27 um core, 53.8% | run 1 |
-| Scan | 8 chains within 10% of the mean | 963 to 964 flops a chain | run 1 |
+| Size | about 50,000 cells | 49,696 cells at synthesis, TAPS = 8 | run 2 |
+| Outline | 2:1, 54% starting utilization | 215.46 x 107.73 um core, 54% (set from the netlist until RTL freeze) | run 2 |
+| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain | run 2 |
 | SLVT share | at most 28% of cells | 7.4% after placement | run 1 |
 | Static IR drop | 3% per rail | open | |
 | Routing | M1 to M7 signals, M8 and M9 power | open | |
@@ -39,7 +39,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 | `make cts`, `make route`, `make final` | the later flow stages |
 | `make picture` | `runs/layout.png` from the latest database |
 
-`make signoff` (every level to GDS, then the sign-off command and the project's own checks) is not in place yet.
+`make project-checks` runs the project's own checks on the final database. `make signoff` (every level to GDS, then the sign-off command and those checks) is not in place yet.
 
 ## Repository
 
@@ -57,8 +57,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- Timing at placement: -63.7 ps at SS, in the correlation unit's multiplier, the lane accumulate, the fading interpolation and the output rounding.
 - Clock tree: the first tree needed more hold buffers than the repair allows (RSZ-0060).
 - Routing, GDS and a full sign-off run have not been done.
-- The project's own checks (scan shift simulation, SLVT share, lane placement results) are not written yet.
+- The project's own checks (scan shift simulation through all eight chains, SLVT share, utilization, pin sides, macro orientation, lane registers on their sites, lane placement rebuilt from a fresh netlist) are in place and passed on run 1's clock-tree database, except the rebuild, which moves with the outline until RTL freeze. They have not run on a routed database.
 - Nine mutants survive; each is argued in the verification record.
