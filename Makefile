@@ -93,7 +93,7 @@ clean-flow:
 # ============================================================================
 SIGNOFF_CONFIG = signoff/hinge_slice.toml
 
-.PHONY: unit signoff-function early ci
+.PHONY: unit signoff-function early signoff ci
 
 unit:
 	$(MAKE) --no-print-directory -C tests/unit all
@@ -104,7 +104,12 @@ signoff-function:
 
 # Constraints and taps on the placed database, every mode and corner
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Every check on the final database, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full
+	$(MAKE) --no-print-directory project-checks
 
 # ============================================================================
 # Continuous integration

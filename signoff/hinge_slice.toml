@@ -4,10 +4,14 @@
 include = "signoff/hinge_slice.limits.toml"
 design  = "design.json"
 
+# The flow's work folder; make's FLOW_WORK
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/hinge_slice/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/hinge_slice/base/6_final.odb"
-gds   = "build/flow/results/asap7/hinge_slice/base/6_final.gds"
+synth = "$flow/results/asap7/hinge_slice/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/hinge_slice/base/6_final.odb"
+gds   = "$flow/results/asap7/hinge_slice/base/6_final.gds"
 
 # ============================================================================
 # Modes
