@@ -90,9 +90,35 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# LVT BUFx12 throughout (the first Vt named above gives the clock buffers).
+# Levels are kept alike under every clock gate, and the branches are
+# balanced by delay after the tree (clock.tcl).
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+
 # Port budgets follow the built tree, so the constraints are read again after
 # it and timing is repaired there instead of inside the CTS step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC_FILE         = $(SDC_FILE)
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 20
+# Each scan hop is a bare QN-to-SI connection with about 15 ps of hold slack
+# at the fast corner before any skew. A larger margin sends every one of the
+# 7,700 hops to hold repair, which then stops at its buffer limit (RSZ-0060).
+export HOLD_SLACK_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# The ASAP7 technology LEF has no antenna rules, so antenna repair finds
+# nothing, and its full check took several minutes at global route.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
