@@ -6,7 +6,7 @@
 
 The picture shows global placement at `TAPS = 8` (run 2): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off.** The design has been placed but not routed. Setup at SS is met at global placement with 79.5 ps to spare.
+**Status: not signed off.** The design has been placed, given its clock tree and routed globally without overflow. Setup at SS is met at global placement (+79.5 ps) and after the tree (+18.9 ps). Detailed routing, GDS and a whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ The figures are from commit 7b6261e (RTL) and the runs named. "Open" means not y
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | WNS +79.5 ps, TNS 0 at global placement | run 2 |
-| Hold at FF | met | open | |
+| Hold at FF | met | repaired at the tree and global route (4,458 buffers); not yet measured by sign-off | run 3 |
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s | bench `workload` |
 | Latency, constant | at most 48 cycles | 38 cycles in every run | bench |
 | Size | about 50,000 cells | 49,696 cells at synthesis, TAPS = 8 | run 2 |
@@ -23,7 +23,7 @@ The figures are from commit 7b6261e (RTL) and the runs named. "Open" means not y
 | Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain | run 2 |
 | SLVT share | at most 28% of cells | 7.4% after placement | run 1 |
 | Static IR drop | 3% per rail | open | |
-| Routing | M1 to M7 signals, M8 and M9 power | open | |
+| Routing | M1 to M7 signals, M8 and M9 power | global route: no overflow, 16.9% used; detailed route not finished | run 3 |
 | Sign-off (`signoff run`) | SIGNOFF PASS | bench, coverage, mutants, early constraints pass | CI |
 
 ## Building
@@ -57,7 +57,9 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- Clock tree: the first tree needed more hold buffers than the repair allows (RSZ-0060).
-- Routing, GDS and a full sign-off run have not been done.
+- Detailed routing, GDS and a whole sign-off run (`make signoff`) have not been done, so port skew, slew, IR drop, DRC and LVS are unmeasured.
+- Clock tree: one 70 um level of the ungated register tree gives 115 ps of slew at its leaf buffers' inputs at SS, and the latency is about 413 ps.
+- RTL freeze and the fixed outline are still to come; the outline is derived from the netlist until then.
+- The correlation unit places east among the lanes rather than in the north band that the floorplan plans for it.
 - The project's own checks (scan shift simulation through all eight chains, SLVT share, utilization, pin sides, macro orientation, lane registers on their sites, lane placement rebuilt from a fresh netlist) are in place and passed on run 1's clock-tree database, except the rebuild, which moves with the outline until RTL freeze. They have not run on a routed database.
 - Nine mutants survive; each is argued in the verification record.
