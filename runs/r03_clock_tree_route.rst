@@ -51,5 +51,7 @@ in a probe with placement parasitics, against sign-off's 30 ps.
 Still open from this run: one 70 um level of the ungated register tree
 gives 115 ps of slew at its leaf buffers' inputs at SS (register clock pins
 stay under 68 ps), and the clock latency is about 413 ps at SS because the
-branches are balanced to the latest one. Detailed routing, GDS and sign-off
-were not finished in this run.
+branches are balanced to the latest one. Detailed routing went from 7,113 violations
+after the first pass to 620 after the second and 8 after the fourth, in
+about 75 minutes at 6 threads, and was still clearing the last 4 when this
+record was written. GDS and sign-off were not reached in this run.

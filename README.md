@@ -23,7 +23,7 @@ The figures are from commit 7b6261e (RTL) and the runs named. "Open" means not y
 | Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain | run 2 |
 | SLVT share | at most 28% of cells | 7.4% after placement | run 1 |
 | Static IR drop | 3% per rail | open | |
-| Routing | M1 to M7 signals, M8 and M9 power | global route: no overflow, 16.9% used; detailed route not finished | run 3 |
+| Routing | M1 to M7 signals, M8 and M9 power | global route: no overflow, 16.9% used; detailed route down to 4 violations, not finished | run 3 |
 | Sign-off (`signoff run`) | SIGNOFF PASS | bench, coverage, mutants, early constraints pass | CI |
 
 ## Building
