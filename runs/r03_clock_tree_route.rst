@@ -52,6 +52,8 @@ Still open from this run: one 70 um level of the ungated register tree
 gives 115 ps of slew at its leaf buffers' inputs at SS (register clock pins
 stay under 68 ps), and the clock latency is about 413 ps at SS because the
 branches are balanced to the latest one. Detailed routing went from 7,113 violations
-after the first pass to 620 after the second and 8 after the fourth, in
-about 75 minutes at 6 threads, and was still clearing the last 4 when this
-record was written. GDS and sign-off were not reached in this run.
+after the first pass to 620 after the second and 8 after the fourth, and
+ended with no router violation after 91 minutes at 6 threads, with
+288,625 um of wire and 492,251 vias. The routed database was still being
+written when this record was made, so post-route timing, fill, GDS and
+sign-off were not reached in this run.

@@ -16,4 +16,5 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 2    7b6261e                global place +79.5    0.00      -         -          -      12,777     r02
 3    7b6261e                clock tree   +18.9    0.00      -8.2      -          -      13,048     r03
 3    7b6261e                global route met      0.00      repaired  0          -      13,396     r03
+3    7b6261e                detail route -        -         -         -          0      -          r03
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

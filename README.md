@@ -6,7 +6,7 @@
 
 The picture shows global placement at `TAPS = 8` (run 2): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off.** The design has been placed, given its clock tree and routed globally without overflow. Setup at SS is met at global placement (+79.5 ps) and after the tree (+18.9 ps). Detailed routing, GDS and a whole sign-off run are not done yet.
+**Status: not signed off.** The design has been placed, given its clock tree and routed without overflow or router violation. Setup at SS is met at global placement (+79.5 ps) and after the tree (+18.9 ps). Post-route timing, GDS and a whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The figures are from commit 7b6261e (RTL) and the runs named. "Open" means not y
 | Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain | run 2 |
 | SLVT share | at most 28% of cells | 7.4% after placement | run 1 |
 | Static IR drop | 3% per rail | open | |
-| Routing | M1 to M7 signals, M8 and M9 power | global route: no overflow, 16.9% used; detailed route down to 4 violations, not finished | run 3 |
+| Routing | M1 to M7 signals, M8 and M9 power | global route: no overflow, 16.9% used; detailed route with no router violation, 288,625 um of wire | run 3 |
 | Sign-off (`signoff run`) | SIGNOFF PASS | bench, coverage, mutants, early constraints pass | CI |
 
 ## Building
@@ -57,7 +57,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- Detailed routing, GDS and a whole sign-off run (`make signoff`) have not been done, so port skew, slew, IR drop, DRC and LVS are unmeasured.
+- Post-route timing, GDS and a whole sign-off run (`make signoff`) have not been done, so port skew, slew, IR drop, DRC and LVS are unmeasured.
 - Clock tree: one 70 um level of the ungated register tree gives 115 ps of slew at its leaf buffers' inputs at SS, and the latency is about 413 ps.
 - RTL freeze and the fixed outline are still to come; the outline is derived from the netlist until then.
 - The correlation unit places east among the lanes rather than in the north band that the floorplan plans for it.
