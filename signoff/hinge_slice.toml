@@ -68,21 +68,18 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset enters a two-flop synchronizer in both clock domains"
 
+# Synthesis merges the top bit of the write-side Gray register with the
+# binary pointer bit that equals it, and names the other three bits after the
+# synchronizer input, so the write side is listed by its netlist names.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config_fifo.write_gray", "u_config_fifo.read_gray"]
+from   = ["u_config_fifo.read_gray", "u_config_fifo.u_write_gray_sync.d", "u_config_fifo.write_pointer[3]"]
 reason = "Gray-coded FIFO pointers, one bit changes per write or read"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_fifo.entries"]
 reason = "FIFO words are read in clk only after the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "both resets are held inactive while the chains shift"
 
 # ============================================================================
 # Ports that the specification's limits leave to the implementation
