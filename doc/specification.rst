@@ -507,8 +507,19 @@ root write on the ring carries both entries of one memory word.
 ===========
 
 The outline is a 2:1 rectangle with the long side west to east, sized for
-54% starting utilization of standard cells and macros over the core. It is
-fixed at RTL freeze from the measured cell area.
+54% starting utilization of standard cells and macros over the core. It was
+fixed at RTL freeze from the synthesized netlist at ``TAPS = 8``, whose
+6,627.5 um2 of standard cells and 5,852.0 um2 of macros fill 53.8% of the
+core. The RTL is frozen from that point, and a change to it needs a reason
+from a report, a review or a failing test. The frozen outline is given
+below, with a margin of 1.08 um on every side.
+
+======== ============ ============= ============
+Outline  Width (um)   Height (um)   Area (um2)
+======== ============ ============= ============
+Die      217.62       109.89        23,914.3
+Core     215.46       107.73        23,211.5
+======== ============ ============= ============
 
 The floorplan follows the data flow. The two delay-line macros stand at the
 west edge, mirrored so that their pins face east, and the input pins use the

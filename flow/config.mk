@@ -65,6 +65,11 @@ export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT      = 2
 export FLOORPLAN_MARGIN      = 1.08
 
+# Outline fixed at RTL freeze, as the three settings above gave it from the
+# frozen netlist (53.8% of the core)
+export DIE_AREA  = 0 0 217.620 109.890
+export CORE_AREA = 1.080 1.080 216.540 108.810
+
 # Keep-out around every macro, in which no row is made
 export FLOORPLAN_HALO    = 2
 export MACRO_ROWS_HALO_X = $(FLOORPLAN_HALO)

@@ -6,7 +6,7 @@
 
 The picture shows global placement at `TAPS = 8` (run 2): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off.** The design has been placed, given its clock tree and routed without overflow or router violation. Setup at SS is met at global placement (+79.5 ps) and after the tree (+18.9 ps). Post-route timing, GDS and a whole sign-off run are not done yet.
+**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. The design has been placed, given its clock tree and routed without overflow or router violation. Setup at SS is met at global placement (+79.5 ps) and after the tree (+18.9 ps). Post-route timing, GDS and a whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ The figures are from commit 7b6261e (RTL) and the runs named. "Open" means not y
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s | bench `workload` |
 | Latency, constant | at most 48 cycles | 38 cycles in every run | bench |
 | Size | about 50,000 cells | 49,696 cells at synthesis, TAPS = 8 | run 2 |
-| Outline | 2:1, 54% starting utilization | 215.46 x 107.73 um core, 54% (set from the netlist until RTL freeze) | run 2 |
+| Outline | 2:1, 54% starting utilization | fixed at RTL freeze: die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8% | run 3 |
 | Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain | run 2 |
 | SLVT share | at most 28% of cells | 7.4% after placement | run 1 |
 | Static IR drop | 3% per rail | open | |
@@ -59,7 +59,6 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 - Post-route timing, GDS and a whole sign-off run (`make signoff`) have not been done, so port skew, slew, IR drop, DRC and LVS are unmeasured.
 - Clock tree: one 70 um level of the ungated register tree gives 115 ps of slew at its leaf buffers' inputs at SS, and the latency is about 413 ps.
-- RTL freeze and the fixed outline are still to come; the outline is derived from the netlist until then.
 - The correlation unit places east among the lanes rather than in the north band that the floorplan plans for it.
 - The project's own checks (scan shift simulation through all eight chains, SLVT share, utilization, pin sides, macro orientation, lane registers on their sites, lane placement rebuilt from a fresh netlist) are in place and passed on run 1's clock-tree database, except the rebuild, which moves with the outline until RTL freeze. They have not run on a routed database.
 - Nine mutants survive; each is argued in the verification record.
