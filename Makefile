@@ -106,10 +106,14 @@ signoff-function:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Every check on the final database, then the project's own checks
+# Every check on the final database, then the project's own checks, which
+# run whatever the verdict
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full
-	$(MAKE) --no-print-directory project-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory project-checks-bad || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -11,17 +11,28 @@ CHECKS_CORES ?= 2
 CHECKS_OPENROAD = openroad -no_splash -no_init -exit -threads $(CHECKS_CORES)
 CHECKS_LIST     = $(FLOW_REPORTS)/lane_placement.txt
 
-CHECKS = scan-shift slvt-share final-floorplan lane-sites lane-rebuild
+# reset-x (tb/bench.mk) runs its own unreset copy, which must fail
+CHECKS     = reset-x scan-shift slvt-share final-floorplan lane-sites lane-rebuild
+BAD_CHECKS = $(addsuffix -bad,$(filter-out reset-x,$(CHECKS)))
 
-.PHONY: project-checks $(CHECKS) $(addsuffix -bad,$(CHECKS))
+.PHONY: project-checks project-checks-bad $(CHECKS) $(BAD_CHECKS)
 
 project-checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "project check $$check FAILED"; }; \
 	done; \
 	echo "project checks: $$failed of $(words $(CHECKS)) failed"; \
 	test $$failed -eq 0
+
+# Each check on its bad input, where a pass is the miss
+project-checks-bad:
+	@missed=0; \
+	for check in $(BAD_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { missed=$$((missed + 1)); echo "$$check: the fault was not found"; }; \
+	done; \
+	echo "project checks on bad inputs: $$missed of $(words $(BAD_CHECKS)) missed their fault"; \
+	test $$missed -eq 0
 
 # ============================================================================
 # Scan shift through every chain

@@ -38,8 +38,9 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 | `make place` | synthesis, floorplan and global placement (`NUM_CORES`, default 8) |
 | `make cts`, `make route`, `make final` | the later flow stages |
 | `make picture` | `runs/layout.png` from the latest database |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks and each of them on its bad input |
 
-`make project-checks` runs the project's own checks on the final database. `make signoff` (every level to GDS, then the sign-off command and those checks) is not in place yet.
+`make project-checks` runs the project's own checks on the final database: the four-state reset run, the scan shift simulation through all eight chains, the SLVT share, utilization, pin sides and macro orientation, the lane registers on their sites, and the lane placement rebuilt from a fresh netlist. `make project-checks-bad` runs each of them on a copy with a known fault, which it must find. The SDC sets no slew limit on clock paths, so there is no own clock-slew check; the sign-off command judges clock-pin slew.
 
 ## Repository
 
