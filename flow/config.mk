@@ -90,7 +90,9 @@ export GPL_TIMING_DRIVEN = 1
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/lane_placement.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
