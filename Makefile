@@ -52,6 +52,26 @@ final: route
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+# A variant of its own takes the final database, repairs timing on extracted
+# parasitics, routes the changed nets and gives its own final database and GDS.
+ECO_VARIANT      = eco
+ECO_RESULTS      = $(FLOW_WORK)/results/asap7/hinge_slice/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 8
+
+.PHONY: eco
+
+eco: final
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/hinge_slice/$(ECO_VARIANT)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 # The checks take the flow's own settings, as ORFS resolves them

@@ -4,14 +4,16 @@
 include = "signoff/hinge_slice.limits.toml"
 design  = "design.json"
 
-# The flow's work folder; make's FLOW_WORK
+# The flow's work folder (make's FLOW_WORK) and the variant that gives the
+# final database, "eco" once the routed database has had its timing ECO
 [vars]
-flow = "build/flow"
+flow    = "build/flow"
+variant = "base"
 
 [files]
 synth = "$flow/results/asap7/hinge_slice/base/1_2_yosys.v"
-odb   = "$flow/results/asap7/hinge_slice/base/6_final.odb"
-gds   = "$flow/results/asap7/hinge_slice/base/6_final.gds"
+odb   = "$flow/results/asap7/hinge_slice/$variant/6_final.odb"
+gds   = "$flow/results/asap7/hinge_slice/$variant/6_final.gds"
 
 # ============================================================================
 # Modes
