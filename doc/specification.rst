@@ -541,7 +541,8 @@ rebuilds the same placement from a fresh netlist.
 ==================================
 
 Signals route on M1 to M7. The power mesh uses M8 and M9 above rails on M1
-and M2. The static drop limit is 3% of each rail at the sign-off workload
+and M2, joined to them by straps on M5, M6 and M7 at a 10.8 um pitch so that
+every via connects two adjacent layers. The static drop limit is 3% of each rail at the sign-off workload
 with 3 mW added for each macro. Cells come from LVT (flops and clock
 buffers), RVT and SLVT, with SLVT held to 28% of cells.
 

@@ -1,10 +1,12 @@
 # ============================================================================
 # power_grid.tcl : M8/M9 mesh over M1/M2 rails
 # ============================================================================
-# Signals keep M1 to M7. The supply runs on M8 and M9, whose straps are the
-# block's pins, and reaches the rails through one lower strap layer: M5 is
-# the first vertical layer that crosses both the M2 rails and the M8 straps,
-# and it also crosses the M4 supply pins of the SRAMs.
+# The supply runs on M8 and M9, whose straps are the block's pins, and comes
+# down to the M1/M2 rails through a strap on every layer from M5 up. A via
+# stack straight from M5 to M8 leaves pads on M6 and M7 as tall as the M8
+# strap, which break the kit's maximum M6 width (0.64 um) and V7 enclosure,
+# so M6 and M7 carry straps of their own and every via joins two adjacent
+# layers. Signals keep M1 to M7 around them.
 
 # ----------------------------------------------------------------------------
 # Supply nets
@@ -22,15 +24,19 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 3.8  -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 3.8  -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28  -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
 
 # The default via arrays on V5 to V8 are packed closer than the kit's cut
 # spacing rules allow, so those connections get an explicit cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -45,4 +51,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -halo {2 2 2 2} \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.078 0.078}
