@@ -55,19 +55,27 @@ final: route
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 # A variant of its own takes the final database, repairs timing on extracted
-# parasitics, routes the changed nets and gives its own final database and GDS.
+# parasitics, routes the design again from new guides and gives its own final
+# database and GDS. The hold margin covers the change of routing.
 ECO_VARIANT      = eco
 ECO_RESULTS      = $(FLOW_WORK)/results/asap7/hinge_slice/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 8
+ECO_CLOCK_SLEW   ?= 55
 
-.PHONY: eco
+.PHONY: eco eco-stage
 
 eco: final
+	$(MAKE) --no-print-directory eco-stage
+
+# The stage alone, on the final database as it stands
+eco-stage:
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/hinge_slice/$(ECO_VARIANT)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_in.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SDC=$(CURDIR)/constraints/hinge_slice_func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -2,8 +2,9 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 # Run through the flow's `run` target with FLOW_VARIANT set to the ECO
-# variant, whose results folder holds the routed database as 6_eco_in.odb.
-# Writes 6_1_fill.odb and .sdc there for the final report.
+# variant, whose results folder holds the routed database as 6_eco_in.odb
+# with its constraints and extracted parasitics beside it. Writes
+# 6_1_fill.odb and .sdc there for the final report.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -14,19 +15,24 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
-# Parasitics from the routed wires
+# Parasitics of the routed wires
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_in.spef
+# The final report's extraction is read rather than extracting here, since
+# extraction reorders the wires of the database that is to be routed again.
 read_spef $::env(RESULTS_DIR)/6_eco_in.spef
+
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again on the extracted tree
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 
 proc report_slack {stage} {
   puts "eco: slack $stage"
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2
   report_tns -digits 2
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints,\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 report_slack before
@@ -34,8 +40,7 @@ report_slack before
 # ----------------------------------------------------------------------------
 # Net pins before the repair
 # ----------------------------------------------------------------------------
-# A net whose pins change or whose cells move loses its wires, so that the
-# router lays it again. Every other net keeps its routing.
+# Kept to count the nets that the repair changed
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -54,6 +59,7 @@ foreach net [$block getNets] {
 }
 
 # Existing cells stay where they are, so only new and resized ones move
+remove_fillers
 set locked [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -63,10 +69,37 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# A register far out on a leaf net of a small gated tree sees the whole wire
+# (150 ps of slew on one such pin). Each register clock pin over the bar
+# gets a BUFx12 of its own right beside it, which restores a sharp edge.
+# SRAM clock pins keep their own buffers from the clock tree step.
+set clock_slew $::env(ECO_CLOCK_SLEW)
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  puts [format "eco: clock pin %s at %.1f ps" [get_full_name $pin] $slew]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock pins buffered"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -94,26 +127,29 @@ dict for {name master} $locked {
 check_placement
 
 # ----------------------------------------------------------------------------
-# Wires of the changed nets
+# Routing
 # ----------------------------------------------------------------------------
-set rerouted 0
+# Routing only the changed nets among the old wires converged slowly (863
+# violations after the first pass, 690 after the second) and then stopped
+# on pins of untouched nets that had lost their access points (DRT-1231).
+# Every signal and clock net is therefore routed again from the new guides.
+global_route -end_incremental
+
+set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]} {
-    continue
+  if {![dict exists $signature $name] || [dict get $signature $name] ne [net_signature $net]} {
+    incr changed
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts "eco: $rerouted nets to route again"
-
-global_route -end_incremental
+puts "eco: $changed nets changed, every net routed again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1

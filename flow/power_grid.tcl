@@ -48,7 +48,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -voltage_domains CORE -macro -halo {2 2 2 2} \
   -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.96  -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.0
 
+# The core's M7 straps at 10.8 um can miss a macro 8.36 um wide, which left
+# its current to run along M6 to the next one (3.4% drop at a coefficient
+# macro in run 5). M7 straps over each macro take it up to M8 in place.
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.078 0.078}
