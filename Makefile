@@ -56,11 +56,13 @@ final: route
 # ----------------------------------------------------------------------------
 # A variant of its own takes the final database, repairs timing on extracted
 # parasitics, routes the design again from new guides and gives its own final
-# database and GDS. The hold margin covers the change of routing.
+# database and GDS. The hold margin covers the change of routing and the
+# clock buffers, whose new nets have no extracted parasitics in the session
+# (a register behind one missed hold by 1.3 ps at an 8 ps margin).
 ECO_VARIANT      = eco
 ECO_RESULTS      = $(FLOW_WORK)/results/asap7/hinge_slice/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN  ?= 8
+ECO_HOLD_MARGIN  ?= 13
 ECO_CLOCK_SLEW   ?= 55
 
 .PHONY: eco eco-stage
@@ -134,9 +136,9 @@ signoff-function:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Every check on the final database, then the project's own checks, which
-# run whatever the verdict
-signoff: final
+# Every check on the final database after the ECO, then the project's own
+# checks, which run whatever the verdict
+signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -69,12 +69,22 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
 # Clock pin slew
 # ----------------------------------------------------------------------------
 # A register far out on a leaf net of a small gated tree sees the whole wire
 # (150 ps of slew on one such pin). Each register clock pin over the bar
 # gets a BUFx12 of its own right beside it, which restores a sharp edge.
-# SRAM clock pins keep their own buffers from the clock tree step.
+# SRAM clock pins keep their own buffers from the clock tree step. The
+# buffers go in after the incremental global route starts, so that their
+# nets are routed (two were left open otherwise).
 set clock_slew $::env(ECO_CLOCK_SLEW)
 set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
@@ -95,14 +105,6 @@ foreach pin [all_registers -clock_pins] {
   incr clock_buffers
 }
 puts "eco: $clock_buffers clock pins buffered"
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
