@@ -17,4 +17,8 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 3    7b6261e                clock tree   +18.9    0.00      -8.2      -          -      13,048     r03
 3    7b6261e                global route met      0.00      repaired  0          -      13,396     r03
 3    7b6261e                detail route -        -         -         -          0      -          r03
+3    7b6261e                sign-off     +31.3    0.00      -8.4      0          100    7,484      r04
+5    7b6261e                sign-off     +32.5    0.00      -8.1      0          0      7,480      r05
+6    7b6261e                sign-off     +36.0    -         -         0          0      -          r06
+6    7b6261e                ECO 1 s-o    +37.5    0.00      -1.3      0          0      7,556      r06
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

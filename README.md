@@ -4,27 +4,30 @@
 
 ![Placed layout](runs/layout.png)
 
-The picture shows global placement at `TAPS = 8` (run 2): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
+The picture shows the final database of run 6 after its timing ECO: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. The design has been placed, given its clock tree and routed without overflow or router violation. Setup at SS is met at global placement (+79.5 ps) and after the tree (+18.9 ps). Post-route timing, GDS and a whole sign-off run are not done yet.
+**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. The design runs from RTL to GDS with `make signoff`, and the whole sign-off run on run 6 gives SIGNOFF FAIL on the first ECO round, with 24 checks passed and routing, lvs, parasitics and slack failed (each listed in `signoff/pending`).
 
 ## Targets and results
 
-The figures are from commit 7b6261e (RTL) and the runs named. "Open" means not yet measured or not yet met.
+The figures are from the RTL of commit 7b6261e and the sign-off run on run 6 after its timing ECO (flow of commit commit 8d06c5e), unless another run is named. `runs/signoff.csv` holds the run's recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | WNS +79.5 ps, TNS 0 at global placement | run 2 |
-| Hold at FF | met | repaired at the tree and global route (4,458 buffers); not yet measured by sign-off | run 3 |
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +37.5 ps, TNS 0 | run 6 |
+| Hold, every corner | met | WNS -1.3 ps at FF (2 of 16,621 endpoints, both behind an ECO clock buffer); 0 in the other corners at FF | run 6 |
+| Clock pin slew at TT | at most 60 ps | 56.6 ps worst | run 6 |
+| Port registers near the mean clock arrival | 30 ps | port skew 26.1 ps | run 6 |
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s | bench `workload` |
 | Latency, constant | at most 48 cycles | 38 cycles in every run | bench |
-| Size | about 50,000 cells | 49,696 cells at synthesis, TAPS = 8 | run 2 |
+| Size | about 50,000 cells | 49,687 cells at synthesis, TAPS = 8 | run 6 |
 | Outline | 2:1, 54% starting utilization | fixed at RTL freeze: die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8% | run 3 |
-| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain | run 2 |
-| SLVT share | at most 28% of cells | 7.4% after placement | run 1 |
-| Static IR drop | 3% per rail | open | |
-| Routing | M1 to M7 signals, M8 and M9 power | global route: no overflow, 16.9% used; detailed route with no router violation, 288,625 um of wire | run 3 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | bench, coverage, mutants, early constraints pass | CI |
+| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | run 6 |
+| SLVT share | at most 28% of cells | 9.0% | run 6, first ECO round |
+| Static IR drop | 3% per rail | VDD 2.20% (15.4 mV), VSS 1.44% (10.1 mV), static, at the 20 M9 pin shapes | run 6 |
+| Routing | M1 to M7 signals, M8 and M9 power | no router violation, 287,273 um of wire, no DRC marker judged | run 6 |
+| Power, workload | not bounded | 79.0 mW | run 6 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL on the first ECO round, with 24 checks passed and routing, lvs, parasitics and slack failed (each listed in `signoff/pending`) | run 6 |
 
 ## Building
 
@@ -58,8 +61,10 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- Post-route timing, GDS and a whole sign-off run (`make signoff`) have not been done, so port skew, slew, IR drop, DRC and LVS are unmeasured.
-- Clock tree: one 70 um level of the ungated register tree gives 115 ps of slew at its leaf buffers' inputs at SS, and the latency is about 413 ps.
+- Sign-off of run 6's first ECO round failed on two ECO clock nets that were left unrouted (routing, lvs and parasitics name the same two nets) and on 2 hold endpoints at FF, -1.3 ps, behind ECO clock buffers. The ECO now inserts its clock buffers after the incremental global route starts and repairs hold with a 13 ps margin; its second round had routed with no router violation when this was written, and its sign-off run was not finished.
+- The ECO routes every net again from new guides, because routing only the changed nets among the old wires converged slowly and stopped on DRT-1231. The 13 ps hold margin cost 2,850 hold buffers in the second round, against 1,004 at 8 ps.
+- Nine lane 0 tap registers stand far out on one leaf net of the clock tree (75 ps of clock pin slew at TT before the ECO). The ECO buffers them; the tree itself is not changed, so the same cause will return with a new placement.
+- Clock latency is about 320 ps at SS because the gated and ungated branches are balanced to the latest one.
 - The correlation unit places east among the lanes rather than in the north band that the floorplan plans for it.
-- The project's own checks (scan shift simulation through all eight chains, SLVT share, utilization, pin sides, macro orientation, lane registers on their sites, lane placement rebuilt from a fresh netlist) are in place and passed on run 1's clock-tree database, except the rebuild, which moves with the outline until RTL freeze. They have not run on a routed database.
 - Nine mutants survive; each is argued in the verification record.
+- `make signoff` has been run in stages (flow, ECO, sign-off, project checks), not yet as one command from a clean checkout. Its stages take about 40 minutes of flow, 35 of ECO and 15 of sign-off at 8 to 11 threads.
