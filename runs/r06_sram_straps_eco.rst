@@ -32,7 +32,16 @@ sit behind those buffers, whose new nets carry no extracted parasitics in
 the ECO session, so their clock arrival was read early. The second round
 inserts the buffers after the incremental route starts and uses a 13 ps
 hold margin (2,850 hold buffers). It routed with no router violation, and
-its sign-off run had not finished when this record was written.
+the whole sign-off run on it gave SIGNOFF FAIL with 27 checks passed and
+only slack failed::
+
+    fail hold/func/FF: -0.001652 ns (at least 0), g_lane[0].u_lane.input_data[60]$_DFFE_PP_/QN
+         to g_lane[0].u_lane.tap_data[60]$_DFF_P_/D; 1 of 16621 endpoints miss
+
+The miss did not move with the margin, because the ECO session does not see
+the clock buffer's net at all. Setup was +36.5 ps at SS, clock pin slew
+54.5 ps, port skew 26.1 ps, IR drop 2.20%, DRC and LVS clean, wire length
+289,407 um and cell area 7,690 um2.
 
 ============================ ===============
 Figure, first ECO round      Run 6

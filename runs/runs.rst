@@ -21,4 +21,5 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 5    7b6261e                sign-off     +32.5    0.00      -8.1      0          0      7,480      r05
 6    7b6261e                sign-off     +36.0    -         -         0          0      -          r06
 6    7b6261e                ECO 1 s-o    +37.5    0.00      -1.3      0          0      7,556      r06
+6    7b6261e                ECO 2 s-o    +36.5    0.00      -1.65     0          0      7,690      r06
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

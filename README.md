@@ -6,7 +6,7 @@
 
 The picture shows the final database of run 6 after its timing ECO: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. The design runs from RTL to GDS with `make signoff`, and the whole sign-off run on run 6 gives SIGNOFF FAIL on the first ECO round, with 24 checks passed and routing, lvs, parasitics and slack failed (each listed in `signoff/pending`).
+**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. The design runs from RTL to GDS with `make signoff`, and the whole sign-off run on run 6 gives SIGNOFF FAIL after the second ECO round, with 27 checks passed and slack failed on one hold endpoint at FF (-1.65 ps, listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ The figures are from the RTL of commit 7b6261e and the sign-off run on run 6 aft
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +37.5 ps, TNS 0 | run 6 |
-| Hold, every corner | met | WNS -1.3 ps at FF (2 of 16,621 endpoints, both behind an ECO clock buffer); 0 in the other corners at FF | run 6 |
-| Clock pin slew at TT | at most 60 ps | 56.6 ps worst | run 6 |
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +36.5 ps, TNS 0 | run 6 |
+| Hold, every corner | met | WNS -1.65 ps at FF (1 of 16,621 endpoints, behind an ECO clock buffer); met at SS and TT at FF | run 6 |
+| Clock pin slew at TT | at most 60 ps | 54.5 ps worst | run 6 |
 | Port registers near the mean clock arrival | 30 ps | port skew 26.1 ps | run 6 |
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s | bench `workload` |
 | Latency, constant | at most 48 cycles | 38 cycles in every run | bench |
@@ -25,9 +25,9 @@ The figures are from the RTL of commit 7b6261e and the sign-off run on run 6 aft
 | Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | run 6 |
 | SLVT share | at most 28% of cells | 9.0% | run 6, first ECO round |
 | Static IR drop | 3% per rail | VDD 2.20% (15.4 mV), VSS 1.44% (10.1 mV), static, at the 20 M9 pin shapes | run 6 |
-| Routing | M1 to M7 signals, M8 and M9 power | no router violation, 287,273 um of wire, no DRC marker judged | run 6 |
+| Routing | M1 to M7 signals, M8 and M9 power | no router violation, 289,407 um of wire, no DRC marker judged | run 6 |
 | Power, workload | not bounded | 79.0 mW | run 6 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL on the first ECO round, with 24 checks passed and routing, lvs, parasitics and slack failed (each listed in `signoff/pending`) | run 6 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL after the second ECO round, with 27 checks passed and slack failed on one hold endpoint at FF (-1.65 ps, listed in `signoff/pending`) | run 6 |
 
 ## Building
 
@@ -61,7 +61,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- Sign-off of run 6's first ECO round failed on two ECO clock nets that were left unrouted (routing, lvs and parasitics name the same two nets) and on 2 hold endpoints at FF, -1.3 ps, behind ECO clock buffers. The ECO now inserts its clock buffers after the incremental global route starts and repairs hold with a 13 ps margin; its second round had routed with no router violation when this was written, and its sign-off run was not finished.
+- Hold at FF misses by 1.65 ps at one register (lane 0 `tap_data[60]`) behind an ECO clock buffer. The ECO session reads the final report's extraction, in which the new clock net has no parasitics, so the later clock arrival is not seen there and a larger hold margin does not reach it. A second ECO pass on the ECO's own extraction, or moving the buffer into the clock tree step, is the next step. The first ECO round also left two of those clock nets unrouted, since the buffers went in before the incremental global route started; that is fixed.
 - The ECO routes every net again from new guides, because routing only the changed nets among the old wires converged slowly and stopped on DRT-1231. The 13 ps hold margin cost 2,850 hold buffers in the second round, against 1,004 at 8 ps.
 - Nine lane 0 tap registers stand far out on one leaf net of the clock tree (75 ps of clock pin slew at TT before the ECO). The ECO buffers them; the tree itself is not changed, so the same cause will return with a new placement.
 - Clock latency is about 320 ps at SS because the gated and ungated branches are balanced to the latest one.
