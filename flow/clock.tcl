@@ -138,6 +138,48 @@ global_connect
 puts "clock: $sram_buffers SRAM clock pins hung on the register tree"
 
 # ----------------------------------------------------------------------------
+# Far leaf sinks
+# ----------------------------------------------------------------------------
+# The tree builder can leave a leaf buffer far from most of its registers.
+# In run 6 one leaf of the delay line's gated tree drove nine lane 0 tap
+# registers 52 to 74 um away: 62 to 66 ps of clock pin slew at the slow
+# corner on this estimate, 70 to 76 ps once routed. A buffer that the
+# routed-database ECO put beside each of them hid that wire from its own
+# timing session, which left one hold miss. Here the registers of a leaf
+# net that are over the bar get one BUFx12 of their own at their centre,
+# so that placement, routing and every later timing repair see it. The next
+# worst register clock pins read 37 ps on this estimate and 48 ps routed.
+set far_sink_slew 45.0
+estimate_parasitics -placement
+
+set far_groups [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $far_sink_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  dict lappend far_groups [[$iterm getNet] getName] $pin
+}
+
+set far_buffers 0
+dict for {net_name pins} $far_groups {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [iterm_location [sta::sta_to_db_pin $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers
+  puts [format "clock: %d registers of %s behind clkbuf_far_%d at (%.1f, %.1f)" \
+          [llength $pins] $net_name $far_buffers $x $y]
+  incr far_buffers
+}
+puts "clock: $far_buffers leaf buffers for far registers"
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 # The tree builder balances the clock gates' inputs against the ungated
