@@ -56,14 +56,17 @@ final: route
 # ----------------------------------------------------------------------------
 # A variant of its own takes the final database, repairs timing on extracted
 # parasitics, routes the design again from new guides and gives its own final
-# database and GDS. The hold margin covers the change of routing and the
-# clock buffers, whose new nets have no extracted parasitics in the session
-# (a register behind one missed hold by 1.3 ps at an 8 ps margin).
+# database and GDS. The hold margin covers the change of routing. A clock
+# buffer that the ECO itself inserts has no extracted parasitics in the
+# session, so the clock tree step buffers far registers (clock.tcl) and the
+# ECO's own clock buffers stay a fallback (none in run 7).
 ECO_VARIANT      = eco
 ECO_RESULTS      = $(FLOW_WORK)/results/asap7/hinge_slice/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 13
 ECO_CLOCK_SLEW   ?= 55
+ECO_SLEW_MARGIN  ?= 10
+ECO_CAP_MARGIN   ?= 10
 
 .PHONY: eco eco-stage
 
@@ -77,7 +80,8 @@ eco-stage:
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_in.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SDC=$(CURDIR)/constraints/hinge_slice_func.sdc \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SDC=$(CURDIR)/constraints/hinge_slice_func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

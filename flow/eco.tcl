@@ -84,7 +84,11 @@ global_route -start_incremental
 # gets a BUFx12 of its own right beside it, which restores a sharp edge.
 # SRAM clock pins keep their own buffers from the clock tree step. The
 # buffers go in after the incremental global route starts, so that their
-# nets are routed (two were left open otherwise).
+# nets are routed (two were left open otherwise). The clock tree step
+# already buffers far registers (clock.tcl), so this is a fallback: the
+# wires around a buffer inserted here have no extracted parasitics in this
+# session, which reads its register's clock early (a 1.65 ps hold miss in
+# run 6).
 set clock_slew $::env(ECO_CLOCK_SLEW)
 set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
@@ -106,7 +110,10 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $clock_buffers clock pins buffered"
 
-repair_design
+# Routing every net again moves slews a little: in run 7, three pins that
+# this repair had left just under the slow corner's 320 ps ended 0.01 to
+# 1.3% over it. The margin keeps them clear.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
