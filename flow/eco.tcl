@@ -113,7 +113,12 @@ puts "eco: $clock_buffers clock pins buffered"
 # Routing every net again moves slews a little: in run 7, three pins that
 # this repair had left just under the slow corner's 320 ps ended 0.01 to
 # 1.3% over it. The margin keeps them clear.
+# The functional SDC holds scan_en at 0, and a net under case analysis gets
+# no slew repair: in run 8 one scan enable net of 91 SE pins on a BUFx10
+# ended at 384 ps. The case is released for this repair only.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
