@@ -7,7 +7,8 @@ Flow runs
 ==========
 
 Each run that decided something is listed below. Setup is at SS, hold at
-FF, both in ps. A dash marks a figure that the stage does not give.
+FF, both in ps. A dash marks a figure that the stage does not give. "s-o"
+marks the whole sign-off run on the ECO's final database.
 
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
 Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow   DRC    Area um2   Record
@@ -22,4 +23,9 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 6    7b6261e                sign-off     +36.0    -         -         0          0      -          r06
 6    7b6261e                ECO 1 s-o    +37.5    0.00      -1.3      0          0      7,556      r06
 6    7b6261e                ECO 2 s-o    +36.5    0.00      -1.65     0          0      7,690      r06
+7    7b6261e                final report +37.2    0.00      -7.9      0          0      7,540      r07
+7    7b6261e                ECO s-o      +33.9    0.00      +7.3      0          0      7,699      r07
+7    7b6261e                ECO 2 s-o    +34.7    0.00      +8.1      0          0      7,699      r07
+8    7b6261e                final report +34.5    0.00      -10.8     0          0      7,583      r08
+8    7b6261e                ECO s-o      +33.1    0.00      -3.1      0          0      7,724      r08
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

@@ -4,30 +4,33 @@
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the final database of run 6 after its timing ECO: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
+The picture shows the final database of run 7 after its second timing ECO, the one that passed sign-off: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. The design runs from RTL to GDS with `make signoff`, and the whole sign-off run on run 6 gives SIGNOFF FAIL after the second ECO round, with 27 checks passed and slack failed on one hold endpoint at FF (-1.65 ps, listed in `signoff/pending`).
+**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. One `make signoff` from a clean checkout (run 8, commit 379634a) gives SIGNOFF FAIL with 25 checks passed; its three misses are listed in `signoff/pending`. The ECO of that commit, run alone on run 7's routed database, gave SIGNOFF PASS with 29 checks passed. Two clean runs of the same scripts gave different layouts, so a run is one sample and the margins do not yet cover the spread.
 
 ## Targets and results
 
-The figures are from the RTL of commit 7b6261e and the sign-off run on run 6 after its timing ECO (flow of commit commit 8d06c5e), unless another run is named. `runs/signoff.csv` holds the run's recorded figures.
+The figures are from the RTL of commit 7b6261e. "Run 7, ECO 2" is the ECO of commit 379634a on run 7's routed database (SIGNOFF PASS); "run 8" is one `make signoff` from a clean checkout of commit 379634a (SIGNOFF FAIL). `runs/signoff.csv` holds the recorded figures of run 7, ECO 2.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Run 7, ECO 2 | Run 8 |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +36.5 ps, TNS 0 | run 6 |
-| Hold, every corner | met | WNS -1.65 ps at FF (1 of 16,621 endpoints, behind an ECO clock buffer); met at SS and TT at FF | run 6 |
-| Clock pin slew at TT | at most 60 ps | 54.5 ps worst | run 6 |
-| Port registers near the mean clock arrival | 30 ps | port skew 26.1 ps | run 6 |
-| Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s | bench `workload` |
-| Latency, constant | at most 48 cycles | 38 cycles in every run | bench |
-| Size | about 50,000 cells | 49,687 cells at synthesis, TAPS = 8 | run 6 |
-| Outline | 2:1, 54% starting utilization | fixed at RTL freeze: die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8% | run 3 |
-| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | run 6 |
-| SLVT share | at most 28% of cells | 9.0% | run 6, first ECO round |
-| Static IR drop | 3% per rail | VDD 2.20% (15.4 mV), VSS 1.44% (10.1 mV), static, at the 20 M9 pin shapes | run 6 |
-| Routing | M1 to M7 signals, M8 and M9 power | no router violation, 289,407 um of wire, no DRC marker judged | run 6 |
-| Power, workload | not bounded | 79.0 mW | run 6 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL after the second ECO round, with 27 checks passed and slack failed on one hold endpoint at FF (-1.65 ps, listed in `signoff/pending`) | run 6 |
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +34.7 ps, TNS 0 | +33.1 ps, TNS 0 |
+| Hold, every corner | met | +8.1 ps worst (FF) | -3.1 ps at FF, 1 of 16,621 endpoints (a scan hop) |
+| Clock pin slew at TT | at most 60 ps | 41.2 ps | 37.4 ps |
+| Port registers near the mean clock arrival | 30 ps | port skew 26.8 ps | 26.7 ps |
+| Electrical (slew, capacitance, fanout) | Liberty's limits | met | 60 SE pins of one scan enable net over 320 ps (384 ps) |
+| Static IR drop | 3% per rail | VDD 2.20%, VSS 1.45% | VDD 3.004%, VSS 1.44% |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 289,223 um, no DRC marker judged | 0, 290,730 um, no marker |
+| Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s (bench `workload`) | same |
+| Latency, constant | at most 48 cycles | 38 cycles in every bench run | same |
+| Size | about 50,000 cells | 49,687 cells at synthesis, TAPS = 8; 53,900 placed | 54,237 placed |
+| Outline | 2:1, 54% starting utilization | fixed at RTL freeze (run 3): die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8% | same |
+| Scan | 8 chains within 10% of the mean | - | 996 to 997 flops a chain, shift simulation passes through all eight |
+| SLVT share | at most 28% of cells | - | 8.6% |
+| Power, workload | not bounded | 78.9 mW | 79.0 mW |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 25 checks passed; electrical, slack and ir failed |
+
+The project's own checks ran on run 8's final database (all pass, and each fails on its bad input); on run 7, ECO 2 they were not run. Records: `runs/r07_clean_signoff.rst`, `runs/r08_clean_signoff.rst`.
 
 ## Building
 
@@ -61,10 +64,13 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- Hold at FF misses by 1.65 ps at one register (lane 0 `tap_data[60]`) behind an ECO clock buffer. The ECO session reads the final report's extraction, in which the new clock net has no parasitics, so the later clock arrival is not seen there and a larger hold margin does not reach it. A second ECO pass on the ECO's own extraction, or moving the buffer into the clock tree step, is the next step. The first ECO round also left two of those clock nets unrouted, since the buffers went in before the incremental global route started; that is fixed.
-- The ECO routes every net again from new guides, because routing only the changed nets among the old wires converged slowly and stopped on DRT-1231. The 13 ps hold margin cost 2,850 hold buffers in the second round, against 1,004 at 8 ps.
-- Nine lane 0 tap registers stand far out on one leaf net of the clock tree (75 ps of clock pin slew at TT before the ECO). The ECO buffers them; the tree itself is not changed, so the same cause will return with a new placement.
-- Clock latency is about 320 ps at SS because the gated and ungated branches are balanced to the latest one.
+- Two clean runs of the same flow scripts at 8 threads gave different layouts (the database checksums differ from synthesis on; the cause is not found). Run 7's ECO then passed sign-off and run 8's did not.
+- Run 8's scan enable net of 91 SE pins on one BUFx10 reached 384 ps of slew: the functional SDC holds `scan_en` at 0, so the ECO's slew repair skipped it. The ECO now releases the case for its slew repair, as the placement stages do; a `make signoff` with that change has not been run.
+- Run 8 missed hold by 3.1 ps on one scan hop after the ECO routed every net again, against its 13 ps margin on the final report's extraction.
+- Run 8's static drop on VDD was 3.004% in the rows between the lane 0 and lane 1 coefficient macros (run 7: 2.20%, at a coefficient macro). The grid over that channel has not been reworked.
+- The ECO routes every net again from new guides (about 40 minutes), because routing only the changed nets among the old wires converged slowly and stopped on DRT-1231. The 13 ps hold margin costs 2,700 to 3,000 hold buffers.
+- The clock tree step now buffers registers that its leaf nets leave far out (three groups a run); the tree builder still places such leaves.
+- Clock latency is about 320 to 340 ps at SS because the gated and ungated branches are balanced to the latest one.
+- An SRAM clock pin read 84 ps of slew at SS on run 6's extraction (the fading-state macro, whose clock buffer stands beside a leaf buffer about 40 um away). Sign-off's clock-pin figure is read at TT over 7,976 pins; whether macro clock pins are among them was not checked.
 - The correlation unit places east among the lanes rather than in the north band that the floorplan plans for it.
 - Nine mutants survive; each is argued in the verification record.
-- `make signoff` has been run in stages (flow, ECO, sign-off, project checks), not yet as one command from a clean checkout. Its stages take about 40 minutes of flow, 35 of ECO and 15 of sign-off at 8 to 11 threads.
