@@ -80,3 +80,26 @@ Cell area                    7,724 um2
 Wire length                  290,730 um
 Power, workload              79.0 mW
 ============================ ===============
+
+Second ECO on the same database
+===============================
+
+The ECO of commit 38bde76, which releases ``scan_en`` for its slew repair,
+was run alone (``make eco-stage`` at 8 threads) on run 8's routed database.
+It found 7 slew violations (10 buffers, the scan enable net among them),
+inserted 2,745 hold buffers with hold at +13.0 ps in its session, and
+routed every net again. The whole sign-off run on it::
+
+    fail pending/slew/*/*: nothing fails under the pending row hinge_slice:electrical:slew/*/*: remove the row
+    fail hold/func/FF: -0.002886 ns (at least 0), coef_write_address[4]$_DFF_P_/QN to root_write_data[6]$_DFF_P_/SI; 1 of 16621 endpoints miss
+    fail drop/VDD: 3.003 % (at most 3), 21 mV at clkdelay_154950 (65.529, 56.97)
+    SIGNOFF FAIL hinge_slice (not signed off): 26 passed; failed: electrical; open: ir, slack
+
+The slew miss is gone, and its pending row has been removed. The hold miss
+remains: the capture register sits behind a far-register clock buffer of
+the root register gate's tree, 59 ps after the launch register's clock,
+and the hop moved by 16 ps between the ECO's session and sign-off. The ECO
+destroys and routes again every wire, clock nets included, so a clock
+arrival can move after its hold repair; keeping the clock nets' wires is
+the next change to try. The drop is unchanged, since the ECO does not
+touch the grid or the placement around that channel.

@@ -28,4 +28,5 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 7    7b6261e                ECO 2 s-o    +34.7    0.00      +8.1      0          0      7,699      r07
 8    7b6261e                final report +34.5    0.00      -10.8     0          0      7,583      r08
 8    7b6261e                ECO s-o      +33.1    0.00      -3.1      0          0      7,724      r08
+8    7b6261e                ECO 2 s-o    +32.8    0.00      -2.9      0          0      7,724      r08
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

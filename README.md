@@ -6,7 +6,7 @@
 
 The picture shows the final database of run 7 after its second timing ECO, the one that passed sign-off: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, and the fixed lane register columns in red.
 
-**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. One `make signoff` from a clean checkout (run 8, commit 379634a) gives SIGNOFF FAIL with 25 checks passed; its three misses are listed in `signoff/pending`. The ECO of that commit, run alone on run 7's routed database, gave SIGNOFF PASS with 29 checks passed. Two clean runs of the same scripts gave different layouts, so a run is one sample and the margins do not yet cover the spread.
+**Status: not signed off. RTL frozen** at commit 7b6261e with the outline below; an RTL change now needs a reason from a report, a review or a failing test. One `make signoff` from a clean checkout (run 8, commit 379634a) gives SIGNOFF FAIL with 25 checks passed; of its three misses, the scan enable slew is cleared by the ECO's present script (run alone on run 8's database), and hold (-2.9 ps, one scan hop) and static drop (3.003% on VDD) stand in `signoff/pending`. The ECO of that commit, run alone on run 7's routed database, gave SIGNOFF PASS with 29 checks passed. Two clean runs of the same scripts gave different layouts, so a run is one sample and the margins do not yet cover the spread.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ The figures are from the RTL of commit 7b6261e. "Run 7, ECO 2" is the ECO of com
 | Scan | 8 chains within 10% of the mean | - | 996 to 997 flops a chain, shift simulation passes through all eight |
 | SLVT share | at most 28% of cells | - | 8.6% |
 | Power, workload | not bounded | 78.9 mW | 79.0 mW |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 25 checks passed; electrical, slack and ir failed |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 25 checks passed; electrical, slack and ir failed (with the present ECO run alone on its database: electrical passes, hold -2.9 ps, drop 3.003%) |
 
 The project's own checks ran on run 8's final database (all pass, and each fails on its bad input); on run 7, ECO 2 they were not run. Records: `runs/r07_clean_signoff.rst`, `runs/r08_clean_signoff.rst`.
 
@@ -65,9 +65,9 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 ## Open items
 
 - Two clean runs of the same flow scripts at 8 threads gave different layouts (the database checksums differ from synthesis on; the cause is not found). Run 7's ECO then passed sign-off and run 8's did not.
-- Run 8's scan enable net of 91 SE pins on one BUFx10 reached 384 ps of slew: the functional SDC holds `scan_en` at 0, so the ECO's slew repair skipped it. The ECO now releases the case for its slew repair, as the placement stages do; a `make signoff` with that change has not been run.
-- Run 8 missed hold by 3.1 ps on one scan hop after the ECO routed every net again, against its 13 ps margin on the final report's extraction.
-- Run 8's static drop on VDD was 3.004% in the rows between the lane 0 and lane 1 coefficient macros (run 7: 2.20%, at a coefficient macro). The grid over that channel has not been reworked.
+- Run 8's scan enable net of 91 SE pins on one BUFx10 reached 384 ps of slew: the functional SDC holds `scan_en` at 0, so the ECO's slew repair skipped it. The ECO now releases the case for its slew repair, as the placement stages do; run alone on run 8's database it cleared the electrical check. A whole `make signoff` with that change has not been run.
+- Hold at FF misses by 2.9 ps on one scan hop in run 8 (after the second ECO too): the capture register sits behind a far-register clock buffer, 59 ps after its launch register's clock, and the hop moved by 16 ps between the ECO's session (+13 ps) and sign-off. The ECO routes every wire again, clock nets included; keeping the clock nets' wires is the next change to try.
+- Run 8's static drop on VDD was 3.003% in the rows between the lane 0 and lane 1 coefficient macros (run 7: 2.20%, at a coefficient macro). The grid over that channel has not been reworked.
 - The ECO routes every net again from new guides (about 40 minutes), because routing only the changed nets among the old wires converged slowly and stopped on DRT-1231. The 13 ps hold margin costs 2,700 to 3,000 hold buffers.
 - The clock tree step now buffers registers that its leaf nets leave far out (three groups a run); the tree builder still places such leaves.
 - Clock latency is about 320 to 340 ps at SS because the gated and ungated branches are balanced to the latest one.
