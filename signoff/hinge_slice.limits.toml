@@ -95,3 +95,9 @@ max = 48
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 217.62 x 109.89 um, from 54% starting
+# utilization of the frozen netlist at TAPS = 8
+[[goal]]
+figure = "die_area_um2"
+max = 23914.3
