@@ -55,10 +55,7 @@ export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
-# Yosys orders the pass-through buffers that insbuf adds by the finishing
-# order of its worker threads, so two runs of one netlist named them
-# differently and every later stage diverged. One thread gives one netlist.
-export YOSYS_MAX_THREADS      = 1
+export POST_SYNTH_TCL         = $(FLOW_DIR)/synth_order.tcl
 
 # The stock adder map (FAx1, HAxp5) gives adders too slow for this clock
 export ADDER_MAP_FILE =
