@@ -24,7 +24,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28  -pitch 10.8 -offset 2.7
+# The rails between two macros are fed only by the M5 straps that fall in
+# their channel, since the macro halo cuts the others. At a 10.8 um pitch
+# the 8.7 um channel east of the lane 1 coefficient macro had its VDD rails
+# fed from one end, and four SRAM clock buffers at the other end read 3.0%
+# of drop in run 8. M5 at half that pitch puts a strap of each net into
+# every channel (0.8% there on the same placement).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
