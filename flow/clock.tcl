@@ -265,6 +265,11 @@ branch_report $branches $means "after"
 puts "clock: $inserted delay buffers at branch inputs"
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival, which exists only once
