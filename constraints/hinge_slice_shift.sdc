@@ -98,9 +98,13 @@ set_false_path -hold -from $resets
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
-# Every flop takes SI while shifting, so the functional crossings carry
-# nothing and their hold is not checked. The only chain hop between the
-# domains runs from ring_clk to clk through a lockup latch, which holds the
-# data for half a shift period. Setup stays timed at the shift period.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Every flop loads SI while shifting, so the functional D pins carry nothing
+# in this mode. The SDFH cells still keep a hold check on D that is not
+# conditioned on SE, so the functional crossings are dropped for hold at
+# those D pins only. Every SI hop stays timed, including the one from
+# ring_clk to clk through the lockup latch, which holds the data for half
+# a shift period. Setup stays timed at the shift period.
+set clk_data_pins  [get_pins -of_objects [all_registers -clock clk] -filter "name == D"]
+set ring_data_pins [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to $clk_data_pins
+set_false_path -hold -from [get_clocks clk] -to $ring_data_pins
