@@ -141,29 +141,47 @@ dict for {name master} $locked {
 check_placement
 
 # ----------------------------------------------------------------------------
+# Hold slack as this session sees it
+# ----------------------------------------------------------------------------
+# Kept to compare with sign-off's extraction endpoint by endpoint, which
+# sets the hold margin above
+report_checks -path_delay min -corner BC -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 40 -format end > $::env(REPORTS_DIR)/6_eco_hold_endpoints.rpt
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # Routing only the changed nets among the old wires converged slowly (863
 # violations after the first pass, 690 after the second) and then stopped
 # on pins of untouched nets that had lost their access points (DRT-1231).
-# Every signal and clock net is therefore routed again from the new guides.
+# Every signal net is therefore routed again from the new guides. The clock
+# nets keep their wires unless the repair changed them: routed again, they
+# moved the arrivals under the hold repair (a hop went from +13 ps here to
+# -2.9 ps at sign-off in run 8).
 global_route -end_incremental
 
 set changed 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signature $name] || [dict get $signature $name] ne [net_signature $net]} {
+  set same [expr {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]}]
+  if {!$same} {
     incr changed
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$wire eq "NULL"} {
+    continue
   }
+  if {$same && [$net getSigType] eq "CLOCK"} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy $wire
 }
-puts "eco: $changed nets changed, every net routed again"
+puts "eco: $changed nets changed, $kept clock nets keep their wires, every other net routed again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
