@@ -9,7 +9,9 @@ SHELL := /bin/bash
 # Physical flow
 # ============================================================================
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Placement and routing repeat exactly only at one thread count, so every
+# flow stage runs on eight
+NUM_CORES := 8
 FLOW_WORK ?= build/flow
 
 # The platform sets its own list of barred cells, so the flow's list goes on
