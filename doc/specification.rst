@@ -528,8 +528,11 @@ north band east of the delay line. The coefficient macros stand two high in
 ``ceil(LANES/2)`` columns east of the delay line, pins facing east, each
 beside the lane stripes that it serves. Lanes are horizontal stripes stacked
 north to south. The reduction and the output register sit against the east
-edge, and the correlation unit, the fading generator and the ring interface
-fill the band under the north pins. Every macro keeps the R0 or MY
+edge. The fading generator, the configuration registers, the FIFO and the
+ring interface fill the band under the north pins. The correlation unit is
+placed south of the fading generator, which feeds it, and east of the lane
+registers, since the north band leaves no room for its multiply-accumulate
+pipeline. Its paths meet timing there. Every macro keeps the R0 or MY
 orientation so that its M4 pins stay on a vertical face.
 
 A placement script places each lane's multiplier-output, accumulator and
@@ -541,8 +544,9 @@ rebuilds the same placement from a fresh netlist.
 ==================================
 
 Signals route on M1 to M7. The power mesh uses M8 and M9 above rails on M1
-and M2, joined to them by straps on M5, M6 and M7 at a 10.8 um pitch so that
-every via connects two adjacent layers. The static drop limit is 3% of each rail at the sign-off workload
+and M2, joined to them by straps on M6 and M7 at a 10.8 um pitch and on M5
+at a 5.4 um pitch, so that every via connects two adjacent layers and every
+channel between two macros holds an M5 strap of each net. The static drop limit is 3% of each rail at the sign-off workload
 with 3 mW added for each macro. Cells come from LVT (flops and clock
 buffers), RVT and SLVT, with SLVT held to 28% of cells.
 
