@@ -43,7 +43,8 @@
       "+test=gaps",
       "+test=saturation",
       "+test=hold",
-      "+test=ring"
+      "+test=ring",
+      "+test=biquad_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -272,6 +272,13 @@ Vector ``m`` is written at ``E_m + 1`` into memory ``m mod 2`` at word
 ``d`` reads vector ``m - d``. A tap with ``d = 0`` is loaded straight from the
 input register. A tap whose vector precedes vector 0 (``d > m``) reads zero.
 
+No sequence of inputs can show that zero at the ports. The first nonzero
+coefficients come into effect at vector 1,152 at the earliest (section 5.5),
+and from there a delay of at most 511 reaches vector 641 or later. Each
+``rst_n`` starts the vector and pass counts again, so this holds after every
+reset. The rule is specified so that the reference model and the RTL keep
+the same state.
+
 4.5 Coefficient path
 --------------------
 

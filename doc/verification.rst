@@ -26,7 +26,7 @@ off.
 2 Bench runs
 ============
 
-The ten runs of the bench are listed below with the plan review findings
+The eleven runs of the bench are listed below with the plan review findings
 that they cover.
 
 =============== ================================================================ ==============
@@ -52,10 +52,47 @@ hold            ``hold`` during a pass and across a segment boundary, writes    
                 under ``hold``, seed loaded once
 ring            wrong lengths, unmapped addresses, taps beyond ``TAPS``, hops    S5
                 1 to 15, frames during reset, cut frames
+biquad_limit    4,288 vectors at full rate with unstable filters on taps 0 to    -
+                3, whose third step takes ``s1`` past both limits of ``sat32``
 =============== ================================================================ ==============
 
 Every run prints ``FIGURE latency_cycles`` and checks it on every output.
-The runs take about 4 s together after a 7 s build.
+The runs take about 5 s together after a 7 s build.
+
+2.1 Biquad state limit
+----------------------
+
+The limit of ``s1`` cannot be reached before the third biquad step. With
+``|x| <= 8,190``, coefficients from -32,768 to 32,767 and ``|y| <= 32,768``,
+every product ``b x`` is at most 268,369,920 in magnitude. From the zero
+state after reset, the first step gives ``|y| <= 16,380``, so ``s1`` and
+``s2`` stay within 268,369,920 + 32,768 x 16,380 = 805,109,760. The second
+step then gives ``|s1| <= 268,369,920 + 2^30 + 805,109,760 = 2,147,221,504``,
+below ``2^31 = 2,147,483,648``. ``s2`` reaches 1,342,111,744 in that step,
+so the third step is the first that can pass the limit.
+
+A filter strictly inside the stability triangle (``|a2| < 1``,
+``|a1| < 1 + a2``) never reaches it. There ``|a1| + |a2|`` is at most
+49,150 in Q2.14, so ``|s1| <= 2 x 268,369,920 + 32,768 x 49,150 =
+2,147,287,040``. The BIQUAD registers accept every 16-bit value, so a filter
+on or outside the triangle is a legal configuration. The run
+``biquad_limit`` writes ``b0 = b1 = b2 = 32,767`` and ``a1 = a2 = -32,768``
+to taps 0 to 3 and wideband filters to the others, with a seed under which
+the third step (pass 47, vector 3,008) takes 3 states above ``2^31 - 1``
+and 6 below ``-2^31``, and the fourth takes 33.
+
+The saturated ``s1`` first changes the endpoint of the fourth step (pass
+63). Pass 65 interpolates toward it, and its swap at vector 4,224 brings it
+to the ports, so the run streams 4,288 vectors. The generator checks the
+model's fading records against a replay of the four steps and checks that
+a model whose ``s1`` wraps at 32 bits gives the same outputs up to vector
+4,223 and different ones after. An RTL copy with the saturation removed
+passes every other run and fails ``biquad_limit`` from output 4,224 on.
+
+Sign-off's bench and coverage checks on this RTL (``--only
+lock,design,bench,coverage``) pass all eleven runs and reach 591 of 591
+lines and 199 of 199 branches. The saturating arm of ``state_one_saturated``
+in ``fading_gen`` is taken in ``biquad_limit`` alone.
 
 3 Mutants
 =========
@@ -94,12 +131,17 @@ change that moves the draw can fail it.
 
 The following is not shown by any test.
 
-* Fill masking cannot be seen at the ports, because the coefficients stay
-  zero for 1,152 vectors after ``rst_n`` and the longest delay is 511
-  vectors. The model has it, and no kept test checks the RTL against it.
-* The biquad state saturation (``sat32`` of ``s1``) needs a third biquad
-  step, beyond every run. Coverage lists it as the one line and branch not
-  reached.
+* Fill masking in ``delay_line`` (the ``history_full`` flag, ``slot_empty``
+  and the zero load of the tap data register for a vector before vector 0)
+  cannot be seen at the ports, because the coefficients stay zero for 1,152
+  vectors after ``rst_n`` and the longest delay is 511 vectors
+  (specification, section 4.4). No legal sequence exposes it. The model has
+  it, and no test can check the RTL against it. Coverage reaches its lines,
+  since the logic runs in every run.
 * Gate-level simulation, the scan shift simulation and sign-off's
   equivalence and crossing checks need the final netlist and are not part of
   this release's results.
+
+The slice is hardened flat as one level, with no hardened block inside it,
+so there is no hierarchy to time flat. Sign-off times the one level on its
+own extracted layout, and no flat-timing script of the project applies.

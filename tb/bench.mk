@@ -31,7 +31,8 @@ BENCH_RUNS := \
   +test=gaps \
   +test=saturation \
   +test=hold \
-  +test=ring
+  +test=ring \
+  +test=biquad_limit
 
 BENCH_PERIOD := +period_ns=0.941
 

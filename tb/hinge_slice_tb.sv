@@ -10,7 +10,7 @@ module hinge_slice_tb;
   // Case files
   // ==========================================================================
   localparam int MAX_COMMANDS = 16384;
-  localparam int MAX_OUTPUTS  = 4096;
+  localparam int MAX_OUTPUTS  = 8192;
   localparam int MAX_ERRORS   = 8;
 
   localparam logic [7:0] OP_VECTOR = 8'd1;

@@ -551,6 +551,7 @@ def build(timeline, directory, arguments, listing=None):
     last_edge = max(last_edge, timeline.next_ring_edge(timeline.now()) + 8)
     states = ring_states(timeline, last_edge)
     events, alternatives = model_events(timeline, states)
+    timeline.events = events
     expected_a, model_a = run_model(timeline, events, "a", listing)
     expected_b = None
     if alternatives:
@@ -1384,6 +1385,99 @@ def case_ring(taps, seed):
 
 
 # ============================================================================
+# Run: biquad state at its limit
+# ============================================================================
+# Two steps keep |s1| below 2^31 for any coefficients, so the limit needs the
+# third step (pass 47). Its effect reaches the ports through the endpoint of
+# the fourth step (pass 63), which pass 65 interpolates and vector 4224 swaps in.
+STATE_LIMIT = 1 << 31
+UNSTABLE_BIQUAD = [32767, 32767, 32767, -32768, -32768]
+LIMIT_STEPS = 4
+LIMIT_VISIBLE = 64 * (16 * LIMIT_STEPS + 2)
+LIMIT_VECTORS = LIMIT_VISIBLE + 64
+
+
+def state_sums(taps, biquads, seed, steps):
+    """Sums b1 x - a1 y + s2 of every process before sat32, per step, and the records after the last step."""
+    generator = model.FadingGenerator(taps)
+    generator.load_seed(seed)
+    sums = []
+    for _ in range(steps):
+        found = []
+        for k in range(taps):
+            b0, b1, b2, a1, a2 = biquads[k]
+            for pair in range(16):
+                for part in range(2):
+                    generator.source, x = model.gaussian(generator.source)
+                    record = generator.records[k][pair][part]
+                    y = model.saturate(model.round_half_up(b0 * x + record[0], 14), 16)
+                    found.append(b1 * x - a1 * y + record[1])
+                    generator.records[k][pair][part] = model.biquad_step(biquads[k], record, x)
+        sums.append(found)
+    return sums, generator.records
+
+
+def wrapping_step(coefficients, record, x):
+    """A biquad step whose s1 wraps at 32 bits instead of saturating."""
+    b0, b1, b2, a1, a2 = coefficients
+    s1, s2, e0, e1 = record
+    accumulator = b0 * x + s1
+    y = model.saturate(model.round_half_up(accumulator, 14), 16)
+    endpoint = model.saturate(model.round_half_up(accumulator, 16), 12)
+    return [model.signed(b1 * x - a1 * y + s2, 32), model.saturate(b2 * x - a2 * y, 32), e1, endpoint]
+
+
+def case_biquad_limit(taps, seed):
+    timeline = Timeline("biquad_limit", taps, seed)
+    rng = timeline.rng
+    data = quiet_data(rng)
+    unstable = range(taps // 2)
+
+    # Q2.14 filters outside the stability triangle, on half the taps
+    biquads = wideband_biquads(rng, taps)
+    for k in unstable:
+        biquads[k] = list(UNSTABLE_BIQUAD)
+
+    # a seed whose third step crosses both limits
+    for _ in range(100):
+        source = rng.getrandbits(64)
+        sums, records = state_sums(taps, biquads, source, LIMIT_STEPS)
+        high = sum(1 for value in sums[2] if value >= STATE_LIMIT)
+        low = sum(1 for value in sums[2] if value < -STATE_LIMIT)
+        if high >= 2 and low >= 2:
+            break
+    else:
+        raise ScheduleError("biquad_limit: no seed takes the third step to both limits")
+
+    # small roots on the unstable taps keep their coefficients off sat12
+    roots = [random_roots(rng, 1, 150 if k in unstable else 700)[0] for k in range(taps)]
+
+    power_up(timeline)
+    settle(timeline, configure(timeline, roots, biquads, source, spread_delays(rng, taps), hold=False))
+    stream_to(timeline, LIMIT_VECTORS, data)
+    timeline.end()
+
+    def verify(expected_a, expected_b, final):
+        for step in range(2):
+            require(all(-STATE_LIMIT <= value < STATE_LIMIT for value in sums[step]),
+                    f"biquad_limit: step {step + 1} reaches the limit")
+        require(pass_at(final, 16 * (LIMIT_STEPS - 1) - 1).position == 15, "biquad_limit: pass 47 is not at j = 15")
+        require(final.fading.records == records, "biquad_limit: the model's records differ from the stepped ones")
+        require(not any(open_value for _, open_value in expected_a), "biquad_limit: open outputs")
+
+        # the same run with s1 wrapping differs first where the fourth endpoint comes in
+        original = model.biquad_step
+        model.biquad_step = wrapping_step
+        try:
+            wrapped, _ = run_model(timeline, timeline.events, "a")
+        finally:
+            model.biquad_step = original
+        require(wrapped[:LIMIT_VISIBLE] == expected_a[:LIMIT_VISIBLE], "biquad_limit: wrapping shows too early")
+        require(wrapped[LIMIT_VISIBLE:] != expected_a[LIMIT_VISIBLE:], "biquad_limit: the limit is not seen at the ports")
+    return timeline, verify
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 CASES = {
@@ -1397,6 +1491,7 @@ CASES = {
     "saturation": case_saturation,
     "hold": case_hold,
     "ring": case_ring,
+    "biquad_limit": case_biquad_limit,
 }
 
 
