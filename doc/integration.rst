@@ -1,0 +1,354 @@
+.. ============================================================================
+.. integration.rst : hinge_slice datasheet for chip integration
+.. ============================================================================
+
+=====================================
+Hinge-MCE slice integration datasheet
+=====================================
+
+1 Design
+========
+
+``hinge_slice`` is one 4x4 fading-channel slice, hardened flat on ASAP7 as
+one level with nine SRAM macros inside. The chip top places 16 of them,
+each between the sample-interface block to its west and the RF output block
+to its east, and joins them by the configuration ring along their north
+edges. Its function and register map are given in the specification,
+*Hinge-MCE fading-channel slice*, and the interface description,
+*Hinge-MCE slice interface*. This datasheet gives what the top needs to
+place, supply, clock and time the slice.
+
+Figures are from run 8, second ECO, which is the second timing ECO on the
+routed database of run 8 with the whole sign-off run on its result. That
+run gave SIGNOFF FAIL. Hold and the static drop stayed open on their
+pending rows, and the electrical check failed only on a pending row that
+nothing matched any more, which has since been removed. A figure that no
+run has produced yet is marked as to be filled from the release run. The
+state of that database is summarized below.
+
+=============================== ====================================== =============================================
+Item                            Run 8, second ECO                      Note
+=============================== ====================================== =============================================
+Setup WNS, SS, func             +32.8 ps                               worst path starts at an SRAM macro
+Hold WNS, FF, func and shift    -2.9 ps                                one scan hop, 1 of 16,621 endpoints, pending
+Static drop, VDD / VSS          3.003% / 1.44%                         limit 3%, VDD pending (section 4)
+Power, TT, workload             79.0 mW                                estimate, see section 9
+Placed cells, cell area         54,238, 7,724 um2                      TAPS = 8
+=============================== ====================================== =============================================
+
+2 Ports
+=======
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it. The loads
+are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
+from the edge of its clock as it arrives, on average, at the slice's own
+registers (section 3). The positions are pin centres in the slice's own
+coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
+as placed in run 8, second ECO. The pin placer chooses them in every run within the
+spans that ``flow/pins.tcl`` sets (west y 87.08 to 108.81, east y 1.08 to
+108.81, north x 102.68 to 216.54), so the release run's LEF is the
+reference. Buses keep bit order on the west and east edges, bit 0 to the
+south, at a 0.096 um pitch. The ports are listed in the following table.
+
+=================== ===== ====== ====== ===================== ========== ================= =======
+Port                Dir   Side   Layer  Position (um)         Clock      Delay max/min ps  Load fF
+=================== ===== ====== ====== ===================== ========== ================= =======
+``clk``             in    north  M5     x 178.09              -          -                 -
+``ring_clk``        in    north  M5     x 111.66              -          -                 -
+``rst_n``           in    north  M5     x 108.30              clk        0, see below      -
+``ring_rst_n``      in    north  M5     x 107.53              ring_clk   0, see below      -
+``s_axis_tvalid``   in    west   M4     y 90.25               clk        380 / 0           -
+``s_axis_tdata``    in    west   M4     y 90.35 to 99.47      clk        380 / 0           -
+``m_axis_tvalid``   out   east   M4     y 20.36               clk        470 / 0           10
+``m_axis_tdata``    out   east   M4     y 20.46 to 32.65      clk        470 / 0           10
+``ring_in_data``    in    north  M5     x 102.73 to 107.34    ring_clk   2,250 / 0         -
+``ring_in_frame``   in    north  M5     x 103.21              ring_clk   2,250 / 0         -
+``ring_out_data``   out   north  M5     x 102.83 to 106.67    ring_clk   2,250 / 0         4
+``ring_out_frame``  out   north  M5     x 104.08              ring_clk   2,250 / 0         4
+``scan_en``         in    north  M5     x 215.92              untimed    -                 -
+``scan_in[0]``      in    north  M5     x 104.17              ring_clk   300 / 0           -
+``scan_in[7:1]``    in    north  M5     x 104.27 to 179.15    clk        300 / 0           -
+``scan_out``        out   north  M5     x 103.79 to 203.82    clk        300 / 0           4
+``VDD``, ``VSS``    inout -      M9     straps, section 4     -          -                 -
+=================== ===== ====== ====== ===================== ========== ================= =======
+
+The signal pins are 0.084 um deep into the outline and 0.024 um wide. The
+ring and scan pins are not in bit order. The scan ports keep the same
+budgets in both modes, and the stream and ring ports keep their functional
+budgets in scan shift.
+
+The resets are asynchronous. Each is given an input delay of 0 against its
+own clock's source, a maximum delay of 941 ps from the pin to its
+synchronizers without clock latency, and no hold check, so the top may
+drive them from any clock or none. ``scan_en`` is held by case analysis in
+both modes (0 in functional, 1 in shift) and is not timed, so it must change
+only while the scan clocks are stopped.
+
+3 Clocks
+========
+
+Both clock trees are built inside the slice from its pin. The insertion
+delay of each tree is the mean arrival at its register clock pins, measured
+from the slice's clock pin with ``BUFx4_ASAP7_75t_R`` driving it. Port skew
+is the largest distance of a register on a port path from that mean. The
+figures of run 8, second ECO, are given below. SRAM clock pins are not
+among the register pins counted.
+
+========== =========== ========= ========================= ======== ========================= ===========================
+Clock      Period      Reg pins  SS mean (range), ps       TT, ps   FF mean (range), ps       Port skew SS / FF, ps
+========== =========== ========= ========================= ======== ========================= ===========================
+clk        941 ps      7,393     335.4 (314.4 to 372.2)    246.1    196.1 (183.1 to 223.1)    26.2 / 26.3 (256 registers)
+ring_clk   5 ns        583       114.5 (109.8 to 123.1)    83.5     66.6 (63.4 to 68.9)       4.5 / 2.9 (84 registers)
+========== =========== ========= ========================= ======== ========================= ===========================
+
+The port skew limits are 5% of the period, 47.05 ps on clk and 250 ps on
+ring_clk. In scan shift both clocks run at 10 ns from one tester clock and
+the trees are the same.
+
+The port budgets of section 2 count from the mean arrival, so the top must
+balance its clock tree against the slice as a sink whose insertion delay is
+that mean (335.4 ps at SS and 196.1 ps at FF on clk). The registers of the
+sample-interface block that launch ``s_axis`` and those of the RF output
+block that capture ``m_axis`` must see their clk edge at the same time as
+the slice's registers do. The ring runs from slice to slice, so with the
+ring_clk pins of all 16 slices balanced, every ring hop is balanced register
+to register. The uncertainties that the slice was timed with are 28 ps
+setup and 8 ps hold on clk, and 150 ps setup and 8 ps hold on ring_clk. The
+two clocks are asynchronous and cross only in the slice's configuration
+FIFO.
+
+4 Supply
+========
+
+The supply pins are the M9 straps of the slice's grid, 20 of each net, each
+running from y 1.071 to y 108.819. They are listed below with their
+positions in the slice's coordinates at R0.
+
+====== ====== ======= ========== =========== ================================
+Net    Layer  Straps  Width um   Pitch um    Strap centres, x um
+====== ====== ======= ========== =========== ================================
+VSS    M9     20      1.6        10.8        3.78 + 10.8 n, n = 0 to 19
+VDD    M9     20      1.6        10.8        9.18 + 10.8 n, n = 0 to 19
+====== ====== ======= ========== =========== ================================
+
+The top's grid must land on these straps, with M9 straps of its own at the
+same x positions or from the layer above M9 with vias onto them. The
+abstract obstructs M1 to M8 over the slice, so no supply of the top runs
+below M9 across it. The grid inside the slice, as ``flow/power_grid.tcl``
+builds it, is given in the following table. Every stripe has an offset of
+2.7 um from the core edge, except over the macros.
+
+================ ================ ============ ============================================================
+Layer            Width um         Pitch um     Note
+================ ================ ============ ============================================================
+M1, M2           0.018            row          rails on every row
+M5               0.12             5.4          10.8 in run 8, now one strap of each net in every macro channel
+M6               0.288            10.8
+M7               0.544            10.8
+M8               1.6              10.8
+M9               1.6              10.8         the pins
+M5 over macros   0.12             2.16         offset 0.3 um
+M7 over macros   0.288            4.32         offset 1.0 um
+================ ================ ============ ============================================================
+
+The static drop is analysed with ideal supplies on the M9 pins, on the
+0.7 V supply with the workload's power at TT and 3 mW for each SRAM macro.
+The drop of the top's grid from its bumps to those pins adds to the
+slice's own, so the slice's figure is the share that it takes of a
+chip-level budget. The table below gives that share for a chip-level
+budget of 3% per rail, the same figure as the slice's own limit.
+
+====== ======================= ============================= =====================================
+Rail   Run 8, second ECO       Share of a 3% chip budget     Committed grid (M5 at 5.4 um)
+====== ======================= ============================= =====================================
+VDD    3.003% (21.0 mV)        100.1%                        to be filled from the release run
+VSS    1.44% (10.1 mV)         48%                           to be filled from the release run
+====== ======================= ============================= =====================================
+
+The VDD figure of run 8 lies in the rows between the lane 0 and lane 1
+coefficient macros (at x 65.5, y 57.0 um), where the M5 straps at 10.8 um
+fed the rails from one end. The grid has since been committed with M5 at
+5.4 um, but no whole run has been made on it. At run 8's figure a 3% chip
+budget leaves nothing for the top on VDD, so the chip budget has to be
+shared out between the levels before the top's grid is sized.
+
+5 Placement
+===========
+
+The outline is 217.62 x 109.89 um, which is exactly 4,030 sites of 0.054 um
+by 407 rows of 0.27 um. The slice may be placed as follows.
+
+* R0 and MX are allowed. Both keep the stream input on the west edge and
+  the output on the east edge. MX moves the clock, reset, ring and scan
+  pins to the south edge and mirrors every y position about y = 54.945.
+* MY and R180 would swap the stream edges against the chip's west-to-east
+  data flow, whose port budgets assume a near block to the west (380 ps)
+  and a farther one to the east (470 ps). R90 and R270 would turn the M4
+  and M5 pins and the M9 straps off their preferred directions. None of
+  these is allowed.
+* At R0 the pins lie on the platform's M4 tracks (y 0.012 + 0.048 k) and M5
+  tracks (x 0.012 + 0.048 k) when the origin is a multiple of 0.048 um in x
+  and y. An origin on a multiple of 0.432 um in x and 2.16 um in y also
+  keeps the slice on the top's sites and rows. Under MX the height,
+  2,289.375 M4 pitches, moves the pins off the tracks unless the origin's y
+  is 1.35 um above a multiple of 2.16 um.
+
+The slice keeps its cells, rails and supply straps at least 1.057 um inside
+its outline, and its signal wires at least 0.153 um inside it, except where
+they reach the pins. The abstract obstructs M1 to M8 over the outline,
+apart from a strip along each edge as deep as that edge's pins, so the top
+routes its signals around the slice and reaches the pins from outside.
+No run has placed the slice in a top, so the keep-out that the top's cells
+need at the outline is to be filled from the top's own DRC.
+
+Slices can abut only on their pinless edges. Two slices stacked south edge
+to south edge, the upper at R0 and the lower at MX, share no pins, and
+their M9 straps line up, since MX keeps every x. The top's straps then
+bridge the 2.142 um between their pin shapes at the joint. Every other edge
+carries pins and needs a routing channel: the north edge for the ring,
+clocks, resets and scan, the west and east edges for the streams.
+Side-by-side slices would also break the strap pattern, because the width
+is 20.15 strap pitches. A slice pitch of 226.8 um (21 pitches) keeps one
+pattern across a row.
+
+6 Resets
+========
+
+Both resets are active low, asynchronous at the pins, and synchronized in
+each clock domain inside the slice. Their rules from the specification
+(section 6.3) are given below. Both clocks must run while a reset is low.
+
+============== ======================= ============================================ ==========================================
+Reset          Minimum low             First use after the rise                     Clears
+============== ======================= ============================================ ==========================================
+``rst_n``      8 ring_clk cycles       third clk edge that samples ``rst_n`` high   every clk-domain register, with ``hold``
+               (40 ns, 42 clk cycles)  accepts the first vector                     set and the fading clear started, while
+                                                                                    the ring keeps forwarding
+``ring_rst_n`` 8 ring_clk cycles       first word sampled with ``ring_in_frame``    the ring interface and both FIFO sides,
+               (40 ns)                 low at or after the third ring_clk edge      with ``ring_out_*`` low, while the
+                                       that samples ``ring_rst_n`` high             datapath goes on
+============== ======================= ============================================ ==========================================
+
+No order between the two is required. Either may be applied alone, in
+traffic, and both together at power-up. After ``rst_n`` the host must keep
+``hold`` set for 512 clk cycles while the fading state is cleared, and must
+write the roots before the first pass that uses them, since no reset clears
+the roots memory. A frame whose end falls while ``rst_n`` is low is
+discarded.
+
+7 Scan
+======
+
+The slice has eight chains, stitched after placement by
+``flow/scan_stitch.tcl``. Every scan flop takes ``SI`` and every clock gate
+is open while ``scan_en`` is high. The chains of run 8, second ECO, traced
+on its final database, are given below. A hop is a QN-to-SI connection, so
+a chain with an odd number of flops shifts out the complement of what was
+shifted in, as the scan shift simulation of run 8 shows.
+
+======= ======= ======================================================= ==========
+Chain   Flops   Content                                                 Output
+======= ======= ======================================================= ==========
+0       997     582 ring_clk flops, the lockup latch, then clk flops    inverted
+1 to 6  997     clk flops, one vertical strip of the block each         inverted
+7       996     clk flops, one vertical strip of the block              true
+======= ======= ======================================================= ==========
+
+Chain 0 opens with the ring_clk flops, so ``scan_in[0]`` is timed against
+ring_clk. The lockup latch (``scan_lockup_0``, ``DLLx1_ASAP7_75t_L`` clocked
+by ring_clk) holds the data for half a shift period where the chain passes
+to clk flops. No chain ends on a synchronizer's first stage. Shift runs at
+100 MHz on both clocks from one tester clock, with setup at +871.3 ps at SS.
+Hold at FF misses by 2.9 ps on one hop in run 8, second ECO
+(``coef_write_address[4]`` to ``root_write_data[6]``), which is pending.
+
+8 Ring
+======
+
+The ring is a write-only chain of slices at 200 MHz. The ring ports of
+every slice are joined in a chain: the host drives ``ring_in_*`` of slice 0,
+and ``ring_out_*`` of slice ``n`` drives ``ring_in_*`` of slice ``n + 1``.
+Each slice registers every word and passes it on one ring_clk cycle later,
+so a word takes 16 cycles (80 ns) through the chain. The header's hop count
+addresses the target: a slice takes a frame whose hop count is zero on
+arrival, and every slice decrements the hop count of each header modulo 16
+as it forwards it (interface description, section 3). A frame sent with
+hop count ``h`` is therefore taken by slice ``h``.
+
+After 16 slices a header has been decremented 16 times and leaves the last
+slice with the hop count it was sent with. The host can compare the
+returning frames with those it sent. The last slice's ``ring_out_*`` must
+not drive slice 0 directly, because every frame would then reach its
+target a second time. Frames are separated by at least one word with
+``ring_in_frame`` low, and the ring takes at most one write per 3 ring_clk
+cycles.
+
+9 Hand-off views
+================
+
+``make views`` writes the views of the final database after the ECO into
+``build/views``, once sign-off has extracted its parasitics. They are
+listed below.
+
+=================================== ========================= ======================================================
+View                                Corners and modes         Content
+=================================== ========================= ======================================================
+``hinge_slice.gds``                 -                         routed layout, in which the nine SRAM macros are empty
+                                                              cells because the platform has no layout for them
+``hinge_slice.lef``                 -                         abstract with the outline, the pins and M1 to M8
+                                                              obstructed
+``hinge_slice.v``                   -                         routed netlist without supply pins
+``hinge_slice.pg.v``                -                         the same netlist with VDD and VSS on every cell
+``hinge_slice_CORNER.spef``         SS, TT, FF                parasitics that sign-off extracted, the same at every
+                                                              corner because ASAP7 has one set of rules
+``hinge_slice_CORNER.lib``          SS, FF                    timing model, each corner written in a session that
+                                                              loads that corner's libraries alone
+``hinge_slice_MODE_CORNER.sdc``     func and shift at         constraints with every port delay as a number from the
+                                    SS, TT, FF                clock source
+=================================== ========================= ======================================================
+
+Each port delay of the hand-off constraints is the budget of section 2
+plus or minus the clock arrival at its reference register, the register
+nearest the mean, at that corner. The numbers are to be filled from the
+release run's views. A Liberty view is written from a copy of the
+functional constraints without driving cells, because the timing model
+would otherwise count the clock port's driver into every arc.
+
+The SRAM macros have a typical Liberty view only, derated by 10% at every
+corner (specification, section 7), so every figure that rests on them is
+an estimate. These are the block's own setup slack at SS, whose worst path
+starts at the read data of the even fading-state macro, the macros' share
+of the 79.0 mW, and the static drop of section 4, which assumes 3 mW for
+each macro. The port arcs of the Liberty views start or end at registers
+and pass no macro.
+
+10 Lane placement script
+========================
+
+``flow/lane_placement.tcl`` places each lane's multiplier-output
+(``product_re_sum``, ``product_re_carry``, ``product_im_sum``,
+``product_im_carry``), accumulator (``acc_re``, ``acc_im``, four stages
+each) and output registers (``lane_out_re``, ``lane_out_im``) in 14
+columns of 30 bits, bit 0 to the south, in flow order from west to east at
+the same x in every lane. The columns start at 40% of the lane width, at a
+2.16 um pitch with a 4.32 um gap after the multiplier output, each centred
+on its lane's stripe and clear of the tap cells. The registers get FIXED
+status, so the tools place the remaining logic around them. In run 8 it
+fixed 1,568 registers in 14 columns of 4 lanes (112 bits are absent from
+the netlist because synthesis removes them).
+
+The script runs inside the flow, before the first global placement and
+after the scan swap, as ORFS's ``PRE_GLOBAL_PLACE_SKIP_IO_TCL``. It finds
+the registers by name and derives every position from the core box, the
+macro masters and the number of lanes, so it runs unchanged on a fresh
+netlist, and one script serves ``TAPS`` 6, 8 and 10. It stops if lane 0
+lacks one of the registers. It writes the list of placed registers to
+``lane_placement.txt`` in the flow's reports.
+
+``make lane-rebuild`` runs synthesis, floorplan and the placement step
+again in a scratch work folder and compares the two lists line by line.
+``make lane-sites`` checks that every listed register is still on its site
+and FIXED in the final database, after clock tree synthesis and routing.
+Both passed in run 8 (1,568 registers on the same sites, and all 1,568 on
+their sites in the final database). The same site check on the database
+of run 8, second ECO, also passes for all 1,568 registers.
