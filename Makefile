@@ -142,11 +142,14 @@ signoff-function:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Every check on the final database after the ECO, then the project's own
-# checks, which run whatever the verdict
+# Every check on the final database after the ECO, then the hand-off views
+# from sign-off's parasitics with their checks, and the project's own checks,
+# which run whatever the verdict
 signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory views views-check || status=1; \
+	$(MAKE) --no-print-directory views-check-bad || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory project-checks-bad || status=1; \
 	exit $$status
@@ -185,3 +188,4 @@ picture:
 
 include tb/bench.mk
 include flow/checks.mk
+include flow/views.mk

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ============================================================================
+# derate_sdf.py : SDF delays scaled by the constraints' derates
+# ============================================================================
+
+import re
+import sys
+
+DERATE = re.compile(r"^set_timing_derate\s+(?P<flags>(?:-\w+\s+)+)(?P<value>[\d.]+)(?:\s+\[get_lib_cells \{(?P<cells>[^}]+)\}\])?\s*$")
+TRIPLE = re.compile(r"\((-?[\d.]+)?::(-?[\d.]+)?\)")
+CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
+
+
+def fail(message):
+    print(f"views: {message}")
+    sys.exit(1)
+
+
+def read_derates(path):
+    # {kind: {side: factor}}, kind "cell", "net" or a library cell's name
+    derates = {"cell": {"early": 1.0, "late": 1.0}, "net": {"early": 1.0, "late": 1.0}}
+    for line in open(path).read().splitlines():
+        if not line.startswith("set_timing_derate"):
+            continue
+        match = DERATE.match(line)
+        if not match:
+            fail(f"derate not handled: {line}")
+        flags = match["flags"].split()
+        sides = [flag[1:] for flag in flags if flag in ("-early", "-late")]
+        kinds = [flag[1:-6] for flag in flags if flag in ("-cell_delay", "-net_delay")]
+        if len(sides) != 1 or len(sides) + len(kinds) != len(flags):
+            fail(f"derate not handled: {line}")
+        factor = float(match["value"])
+        if match["cells"]:
+            if kinds != ["cell"]:
+                fail(f"derate not handled: {line}")
+            for cell in match["cells"].split():
+                derates.setdefault(cell.split("/")[-1], {"early": 1.0, "late": 1.0})[sides[0]] = factor
+        else:
+            for kind in kinds or ["cell", "net"]:
+                derates[kind][sides[0]] = factor
+    return derates
+
+
+def scale(line, factors):
+    def scaled(match):
+        low, high = match.groups()
+        low = "" if low is None else f"{float(low) * factors['early']:.6f}"
+        high = "" if high is None else f"{float(high) * factors['late']:.6f}"
+        return f"({low}::{high})"
+    return TRIPLE.sub(scaled, line)
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: derate_sdf.py EVALUATED_SDC NOMINAL_SDF DERATED_SDF")
+    evaluated, nominal, derated = sys.argv[1:]
+    try:
+        derates = read_derates(evaluated)
+        lines = open(nominal).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read: {error}")
+
+    # Cell delays take their library cell's derate where one is set, wires
+    # the net derate. Timing checks are left out, so that the timer computes
+    # them from the slews, since a written check holds one slew's value.
+    celltype = None
+    counts = {"cell": 0, "net": 0}
+    depth = 0
+    with open(derated, "w") as target:
+        for line in lines:
+            if depth or line.lstrip().startswith("(TIMINGCHECK"):
+                depth += line.count("(") - line.count(")")
+                continue
+            found = CELLTYPE.match(line)
+            if found:
+                celltype = found.group(1)
+            if "(INTERCONNECT" in line:
+                line = scale(line, derates["net"])
+                counts["net"] += 1
+            elif "(IOPATH" in line:
+                line = scale(line, derates.get(celltype, derates["cell"]))
+                counts["cell"] += 1
+            elif TRIPLE.search(line):
+                fail(f"unparsed delay line: {line.strip()}")
+            target.write(line + "\n")
+    if not counts["cell"] or not counts["net"]:
+        fail(f"{nominal} holds no cell or wire delay")
+    named = ", ".join(f"{kind} {factors['early']}/{factors['late']}" for kind, factors in sorted(derates.items()))
+    print(f"views: {counts['cell']} cell and {counts['net']} wire delays derated (early/late: {named})")
+
+
+if __name__ == "__main__":
+    main()
