@@ -122,6 +122,18 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
+# The extracted parasitics stay on a net that the repair has changed. A hold
+# buffer takes the capture pin off its driver's net, whose old wire then
+# still loads the driver in this session, so the path reads slow: in run 8's
+# second ECO one scan hop read +19.4 ps here and -3.1 ps at sign-off, with
+# 13 fF left on a net that had 4 fF. Hold is therefore repaired again on
+# placement estimates of every net, which see the new nets as they are. The
+# clock wires are estimated on M5, as in the clock tree step.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_slack "on placement estimates"
+repair_timing -hold -hold_margin $::env(ECO_ESTIMATE_HOLD_MARGIN)
+
 # A resized cell may now overlap its neighbours, so it is free to move too
 dict for {name master} $locked {
   set inst [$block findInst $name]

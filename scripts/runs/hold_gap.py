@@ -11,7 +11,7 @@ import re
 import statistics
 import sys
 
-END_LINE = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)$")
+END_LINE = re.compile(r"^(\S+)(?:\s+\(\S+\))?\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)$")
 BAR = 40.0
 
 
@@ -36,7 +36,7 @@ def read_signoff(path):
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] == ["slack", "min", "hold"]:
+            if fields[:2] == ["slack", "min"] and fields[2] in ("hold", "output hold"):
                 pin = fields[5]
                 slacks[pin] = min(slacks.get(pin, 1e9), float(fields[4]) * 1000.0)
     if not slacks:
