@@ -216,7 +216,7 @@ pattern across a row.
 
 Both resets are active low, asynchronous at the pins, and synchronized in
 each clock domain inside the slice. Their rules from the specification
-(section 6.3) are given below. Both clocks must run while a reset is low.
+(section 6.4) are given below. Both clocks must run while a reset is low.
 
 ============== ======================= ============================================ ==========================================
 Reset          Minimum low             First use after the rise                     Clears

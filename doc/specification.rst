@@ -428,7 +428,50 @@ written before the first pass that uses them.
 ``ring_clk`` clocks the ring interface and the FIFO's write side. The two are
 asynchronous. In scan shift both run at 10 ns.
 
-6.2 Crossing
+6.2 Clock tree
+--------------
+
+The tree is built from LVT BUFx12 buffers, with the clock wires estimated on
+M5. The SRAM clock pins are taken off the clock net before the tree is
+built, because the tree builder would put the macros on a tree of their own
+and clock them well ahead of the registers. Afterwards each SRAM clock pin
+gets a buffer of its own beside the nearest leaf buffer of the ungated
+register tree, fed from the same net. Registers that a leaf net leaves far
+out (clock pin slew over 45 ps at SS on placement estimates) get one buffer
+at their centre. These are the registers of small gated trees that are
+spread across the block, such as the correlation unit's coefficient
+registers beside the lane macros.
+
+The tree builder balances the clock gates' inputs against the ungated
+registers, so every gated register would arrive later by the gate and the
+tree below it. Each branch, a clock gate or the top buffer of the ungated
+tree, therefore gets a chain of BUFx2 delay buffers at its input until the
+mean arrival of its registers meets the latest branch of its clock. After
+that the scan chains are regrouped by leaf net (section 9).
+
+In run 9 nine far-register buffers and 179 delay buffers went in, and the
+branch means of ``clk`` moved from 305 to 368 ps before the balance to 378
+to 402 ps after it (SS, placement estimates). The late clock arrival at the
+clock pins of registers and SRAMs on run 9's extracted layout is given
+below.
+
+========== ======== ============ ============ ============
+Clock      Corner   Min (ps)     Mean (ps)    Max (ps)
+========== ======== ============ ============ ============
+clk        SS       327.7        356.1        420.2
+clk        FF       189.1        207.2        263.6
+ring_clk   SS       115.2        120.5        123.9
+ring_clk   FF       65.8         69.9         72.5
+========== ======== ============ ============ ============
+
+The thirteen SRAM clock pins of ``clk`` see 31 to 84 ps of slew at SS, the
+most at the even fading-state macro (84.0 ps) and the roots macro
+(70.8 ps), whose buffers stand 47 and 31 um from the macro. Sign-off's
+clock-pin slew limit of 60 ps at TT applies to the 7,976 register and latch
+clock pins. The SRAM clock pins are held by sign-off's electrical check to
+the macros' Liberty limit of 227 ps at every corner.
+
+6.3 Crossing
 ------------
 
 Configuration is the only traffic between the clocks. The ring interface
@@ -440,7 +483,7 @@ retires a write in at most 14 clk cycles, the worst case being a root write
 that arrives as a pass starts, so the FIFO holds at most two entries at the
 specified clocks. The ring has no back-pressure.
 
-6.3 Resets
+6.4 Resets
 ----------
 
 Both reset inputs are active low and asynchronous at the pins. Every
@@ -564,4 +607,10 @@ muxes instead, so their clock arrival stays at the mean.
 
 Scan is full scan in eight chains within 10% of the mean length, inserted
 after synthesis. A chain that passes from ring_clk flops to clk flops gets a
-lockup latch, and no chain ends on a synchronizer's first stage.
+lockup latch, and no chain ends on a synchronizer's first stage. The
+chains are stitched by location at global placement, one per vertical strip
+of the block. Once the clock tree is built, the flops of each chain are
+regrouped so that registers of one leaf net follow each other, which leaves
+a hop between two leaf nets only where a chain passes from one leaf group to
+the next (1,120 hops in run 9, against 5,355 before the regrouping). The
+chain's flops, its ends and the lockup latch stay as stitched.

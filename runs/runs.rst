@@ -8,15 +8,17 @@ Flow runs
 
 Each run that decided something is listed below. Setup is at SS, hold at
 FF, both in ps. A dash marks a figure that the stage does not give. "s-o"
-marks the whole sign-off run on the ECO's final database.
+marks the whole sign-off run on the ECO's final database. The area is the
+standard-cell area. Runs 1 to 3 recorded it with the 5,852 um2 of the nine
+macros included, which is taken off here.
 
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
-Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow   DRC    Area um2   Record
+Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow   DRC    Cells um2  Record
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
-1    255cdc9                global place -63.7    -4.30     -         -          -      13,407     r01
-2    7b6261e                global place +79.5    0.00      -         -          -      12,777     r02
-3    7b6261e                clock tree   +18.9    0.00      -8.2      -          -      13,048     r03
-3    7b6261e                global route met      0.00      repaired  0          -      13,396     r03
+1    255cdc9                global place -63.7    -4.30     -         -          -      7,555      r01
+2    7b6261e                global place +79.5    0.00      -         -          -      6,925      r02
+3    7b6261e                clock tree   +18.9    0.00      -8.2      -          -      7,196      r03
+3    7b6261e                global route met      0.00      repaired  0          -      7,544      r03
 3    7b6261e                detail route -        -         -         -          0      -          r03
 3    7b6261e                sign-off     +31.3    0.00      -8.4      0          100    7,484      r04
 5    7b6261e                sign-off     +32.5    0.00      -8.1      0          0      7,480      r05

@@ -1,0 +1,160 @@
+.. ============================================================================
+.. r09_repeatable_signoff.rst : repeatable flow, scan order, grid and hold
+.. ============================================================================
+
+=====================================================
+Run 9: a repeatable flow, scan order by leaf and grid
+=====================================================
+
+Run 9 is one ``make signoff`` on a fresh clone of commit bb6bc5b in a folder
+of its own, with an empty build folder and the flow at 8 threads. It carries
+the changes below, each made after reading the cause in run 8's reports.
+
+1 Repeatability
+===============
+
+Three clones of one commit were synthesized side by side. Their
+``1_1_yosys_canonicalize.rtlil`` files were equal, and their ``1_2_yosys.v``
+files differed in about 2,000 lines, all in the block of BUFx2 cells that
+Yosys's ``insbuf`` adds for pass-through wires (2,322 of them). The cells and
+connections were the same as sets, but each run gave them another order and
+so other names. With ``YOSYS_MAX_THREADS=1`` two clones in folders of the
+same name length gave equal netlists, and a third with a longer name did not,
+so the order follows memory addresses and not only threads.
+
+The cause is removed after synthesis, where OpenROAD first reads the
+netlist. ``flow/synth_order.tcl`` (the flow's ``POST_SYNTH_TCL``) takes the
+BUFx2 cells out and makes them again in the order of the nets they drive,
+under the same set of names. Two netlists that differed in that block then
+gave byte-equal ``1_synth.odb`` files. The flow's thread count is fixed at 8
+in the Makefile.
+
+The table below gives the MD5 sums of two clones of bb6bc5b, run 9 in
+``run9_clean`` and a second one in ``r10_second_checkout``, taken through
+global placement. ``exp_a``, a flow folder of commit e0d44cc plus the clock
+tree scripts of d971ce9, gave the same placed and clock tree databases as run
+9.
+
+==================== ================================== ==================================
+Result               run9_clean                         r10_second_checkout
+==================== ================================== ==================================
+``1_2_yosys.v``      5ad8a1e877591aa2c3447f7462bf2a45   8a8cd430d17f028739915a14202e661e
+``1_synth.odb``      e5b84c54cf21f492850ab3ecf865e26b   e5b84c54cf21f492850ab3ecf865e26b
+``2_floorplan.odb``  a2dd8956e32dfaf401fbddeec79d0c71   a2dd8956e32dfaf401fbddeec79d0c71
+``3_3_place_gp.odb`` d7e998f3b99fdca6cfe9fbcf3a5b46be   d7e998f3b99fdca6cfe9fbcf3a5b46be
+==================== ================================== ==================================
+
+The netlist text still differs in the order of the pass-through buffers,
+which sign-off's equivalence check reads as the same design. Every database
+from synthesis on is equal. Run 9's ``3_place.odb`` and ``4_cts.odb`` equal
+those of ``exp_a`` (b16d529b and dbd3c514). Later stages were not compared
+across clones in this run.
+
+2 Scan order by clock leaf
+==========================
+
+The chains are stitched at global placement by location, before any clock
+tree, so in run 8 5,393 of about 7,970 hops ran between registers of two
+different leaf nets. A hop is a bare QN-to-SI wire with about 15 ps of hold
+slack at FF before skew, so each such hop needs hold buffers, and the one
+that failed sign-off ran from a leaf of the correlation unit's coefficient
+gate to a far-register buffer of the root gate, 59 ps later.
+
+``flow/scan_order.tcl`` now runs in the clock tree step, after the branch
+balance and before timing repair. It keeps each chain's flops, its two ends
+and its lockup latch, and regroups the flops so that the registers of one
+leaf net follow each other, with the groups in the order in which the chain
+first ran through them. The lengths stay 996 to 997 flops.
+
+============================== ============= =============
+Clock tree step                Run 8         Run 9
+============================== ============= =============
+Hops between two leaf nets     5,393         1,120
+Hold endpoints under 5 ps      3,462         738
+Hold buffers inserted          4,367         1,311
+Setup WNS after repair         +3.2 ps       +17.8 ps
+============================== ============= =============
+
+Run 8's hop count was read by the same script on run 8's clock tree database
+(5,355 in run 9 before the regrouping).
+
+The far-register buffers stay. A trial with
+``-sink_clustering_size 16 -sink_clustering_max_diameter 25`` in place of the
+default clustering by buffer capacitance gave the same far groups (eight of
+nine), and setup after repair fell from +17.8 to +6.9 ps. The far registers
+belong to small gated trees whose registers are spread across the block (the
+correlation unit's 30 coefficient registers, from x = 39 to 171 um, sit near
+the lane macros they write). The tree builder stops such a tree at its second
+level with up to 15 sinks a branch, and a lone register far from the branch
+point is left there whatever the clustering. The clock tree step buffers
+them, as before.
+
+3 Static IR drop
+================
+
+Run 8's worst VDD point (3.003%) was ``clkdelay_154950`` at (65.5, 57.0).
+The drop map and the cells there showed one cause, not the two that the
+scripts suggested. Near the point the clock buffers draw 110 uW, almost all
+of it in four SRAM clock buffers of about 21 uW each and the leaf buffer
+that they stand beside, all on the row at y = 57.0. The 179 delay buffers
+at branch inputs stand at most three in one place, and the ones near the
+point draw 6.7 uW. The point lies at the west end of an 8.7 um channel
+between the lane 1 coefficient macro and the next M5 strap at x = 73.9 um.
+The macro's halo cut the strap that would have fed the channel, so its VDD
+rails were fed from the east end only.
+
+The core's M5 straps are now at a 5.4 um pitch, so every channel holds a
+strap of each net. The same routed database, with only the grid built again
+and sign-off's ``ir`` check alone, read:
+
+=============== =========== ===========
+Worst drop      Old grid    M5 at 5.4
+=============== =========== ===========
+VDD             3.003%      2.20%
+VSS             1.44%       1.44%
+VDD at the spot 3.0%        0.8%
+=============== =========== ===========
+
+The worst VDD point is then inside the coefficient macros (2.2%), as in run
+7. The delay buffers were left as they are.
+
+4 Shift-mode constraints
+========================
+
+The shift SDC dropped hold between ``ring_clk`` and ``clk`` in both
+directions, which also dropped the lockup latch hop that chain 0 needs. The
+exception now names the functional D pins of the other domain's registers.
+On run 8's database with this SDC at FF, the only hold path from ``ring_clk``
+to ``clk`` is the lockup hop, from ``scan_lockup_0`` to the first clk flop's
+SI, met by 4,854 ps (the latch holds for half of the 10 ns shift period), and
+the shift mode's worst hold is +13.1 ps.
+
+5 The ECO's hold gap
+====================
+
+The ECO now keeps the wires of every clock net that its repair leaves
+unchanged (1,261 on run 8's database), so clock arrivals do not move after
+hold repair. Run alone on run 8's database, its detailed route took about 50
+minutes against 40 with every net routed again, and ended at 0 violations.
+
+It also writes its own view of the hold endpoints under 40 ps, which
+``scripts/runs/hold_gap.py`` compares with sign-off's table endpoint by
+endpoint. On run 8's database:
+
+::
+
+    endpoints under 40 ps in the ECO session: 11632
+    sign-off minus session: mean +1.5 ps, median +1.2 ps, worst -22.5 ps, best +46.1 ps
+    1% of endpoints lose more than 2.0 ps
+    5% of endpoints lose more than 0.6 ps
+    root_write_data[6]$_DFF_P_/SI   session 19.4  sign-off -3.1  gap -22.5
+    fifo_read_data[30]$_DFFE_PP_/SI session 18.4  sign-off  2.9  gap -15.4
+    fifo_read_data[15]$_DFFE_PP_/SI session 15.1  sign-off  0.7  gap -14.4
+
+So the clock wires were not the cause of run 8's miss. A probe on the routed
+database with the ECO's input parasitics showed the QN net of
+``coef_write_address[4]`` at 13.3 fF, with 75 ps of slew and 52 ps of delay,
+where sign-off's extraction has 4.2 fF and 39 ps. The hold buffer that the
+repair put in front of the SI pin took the load off that net, but the net
+kept its old extracted wire in the session. Every such net reads slow in the
+ECO, so the few with a long old wire are optimistic by up to 22 ps.
