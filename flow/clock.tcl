@@ -149,6 +149,10 @@ puts "clock: $sram_buffers SRAM clock pins hung on the register tree"
 # net that are over the bar get one BUFx12 of their own at their centre,
 # so that placement, routing and every later timing repair see it. The next
 # worst register clock pins read 37 ps on this estimate and 48 ps routed.
+# The buffer is fed from the leaf buffer's own input net, beside the leaf
+# rather than below it, so its registers stay at the leaf level. Hung below
+# the leaf in run 9, it put one stream port register 55 ps late, and port
+# skew failed (58.7 ps against 47).
 set far_sink_slew 45.0
 estimate_parasitics -placement
 
@@ -171,12 +175,29 @@ dict for {net_name pins} $far_groups {
   }
   set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
   set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers
+  set leaf_net [$block findNet $net_name]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  if {![is_clock_buffer $leaf]} {
+    utl::error FLW 941 "clock: far registers of $net_name have no leaf buffer above them"
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_far_$far_buffers"]
+  set output [odb::dbNet_create $block "clknet_far_$far_buffers"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [input_net $leaf]
+  [$buffer findITerm Y] connect $output
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
   puts [format "clock: %d registers of %s behind clkbuf_far_%d at (%.1f, %.1f)" \
           [llength $pins] $net_name $far_buffers $x $y]
   incr far_buffers
 }
+global_connect
 puts "clock: $far_buffers leaf buffers for far registers"
 
 # ----------------------------------------------------------------------------
