@@ -36,8 +36,9 @@ R5      high     The platform's fakeram models OR each write     The project's o
                  into the old word and do not parse in Icarus.   the LEF's pins, behind the wrappers.             bench run; the four-state Icarus run
 R6      medium   A synchronous reset never reaches registers     The clock gate's enable is ORed with the         ``resets``, ``reset_sweep``; the four-state Icarus
                  behind a closed clock gate.                     synchronized reset.                              run
-R7      medium   A clock gate on a port register moves its       Port registers ungated, with load-enable muxes.  Sign-off clocks check after clock-tree synthesis
-                 clock arrival away from the mean.                                                                (not run yet)
+R7      medium   A clock gate on a port register moves its       Port registers ungated, with load-enable muxes.  Sign-off clocks check, port skew at SS: 26.7 ps
+                 clock arrival away from the mean.                                                                in run 8, 58.7 ps in run 9 (one register behind a
+                                                                                                                  far-register buffer, since fed beside its leaf)
 R8      low      The fading records are zero after reset, so     The first pass waits for the clear; the start-up ``workload`` crosses into the second segment
                  the first nonzero coefficients come about       is stated and the bench sizes its runs for it.   with both endpoints nonzero
                  1,152 vectors in.

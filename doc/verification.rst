@@ -138,9 +138,11 @@ The following is not shown by any test.
   (specification, section 4.4). No legal sequence exposes it. The model has
   it, and no test can check the RTL against it. Coverage reaches its lines,
   since the logic runs in every run.
-* Gate-level simulation, the scan shift simulation and sign-off's
-  equivalence and crossing checks need the final netlist and are not part of
-  this release's results.
+
+Gate-level simulation of the final netlist, equivalence and crossings are
+sign-off's own checks, and the scan shift simulation through all eight
+chains is one of the project's checks on the final database. All four
+passed on the final databases of runs 7, 8 and 9 (see the run records).
 
 The slice is hardened flat as one level, with no hardened block inside it,
 so there is no hierarchy to time flat. Sign-off times the one level on its

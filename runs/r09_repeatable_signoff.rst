@@ -158,3 +158,79 @@ where sign-off's extraction has 4.2 fF and 39 ps. The hold buffer that the
 repair put in front of the SI pin took the load off that net, but the net
 kept its old extracted wire in the session. Every such net reads slow in the
 ECO, so the few with a long old wire are optimistic by up to 22 ps.
+
+6 Run 9's result
+================
+
+Run 9 took the flow to the final database and through the ECO, whose
+version in bb6bc5b keeps the clock wires but has no second hold pass. The
+whole ``make signoff`` took 2 h 40 min while other runs shared the machine,
+of which the ECO's detailed route took 68 minutes against 40 with every net
+routed again in run 8. Sign-off gave
+SIGNOFF FAIL with 24 checks passed.
+
+::
+
+    fail pending/hold/*/FF: nothing fails under the pending row hinge_slice:slack:hold/*/FF: remove the row
+    fail port_skew/func/SS/clk: 0.058687 ns (at most 0.04705), g_lane[0].u_lane.input_data[11]$_DFFE_PP_/CLK at 0.3897, mean 0.331; 1 of 256 port registers over
+    fail pending/drop/VDD: nothing fails under the pending row hinge_slice:ir:drop/VDD: remove the row
+    fail cell_area_um2: 7365.1, recorded as 7698.9 (within 154)
+    fail wire_length_um: 3.0795e+05, recorded as 2.8922e+05 (within 5.78e+03)
+    fail excepted_endpoints: 228, recorded as 229 (within 0.02)
+
+Hold and drop now pass, so their pending rows failed as stale. The record
+check failed because the figures moved from run 7's. The one real miss is
+port skew. ``g_lane[0].u_lane.input_data[11]`` is a stream port register
+that sat alone behind a far-register buffer, which was hung below its leaf
+buffer and added 55 ps (``clkbuf_far_45007``). The clock tree step now feeds
+each far-register buffer from its leaf buffer's input net, beside the leaf.
+On the same placement at the clock tree step, that register moved from 60 ps
+after the mean of the 96 lane input registers to 13 ps before it (placement
+estimates, SS), and the spread of those registers fell from 85 to 42 ps.
+That change has not been through a routed run in this record.
+
+============================ =============== ===============
+Figure                       Run 8, ECO 2    Run 9
+============================ =============== ===============
+Setup WNS, SS                +32.8 ps        +24.8 ps
+Hold WNS, FF (both modes)    -2.9 ps         +5.7 ps
+Hold, lockup hop, shift FF   not timed       +4,884 ps
+Clock pin slew, worst (TT)   37.4 ps         41.4 ps
+Port skew, SS                26.7 ps         58.7 ps
+IR drop, VDD / VSS           3.00% / 1.44%   2.20% / 1.44%
+Hold buffers (tree, route,   4,367 + 457 +   1,311 + 133 +
+ECO)                         2,745           1,125
+Placed cells                 54,237          49,298
+Cell area                    7,724 um2       7,365 um2
+Wire length                  290,730 um      307,952 um
+Power, workload              79.0 mW         78.9 mW
+============================ =============== ===============
+
+The worst hold endpoint is now an SRAM data input,
+``g_lane[0].u_lane.input_data[8]`` QN to the even delay-line macro's
+``wd_in[8]``, at +5.7 ps in both modes. Every scan hop is above it. The
+VDD drop map of run 9 (``r09_drop_vdd.png``, white none, red 3% of the
+supply, grey without cells) has no hot spot left in the macro channels, and
+its worst point lies inside a coefficient macro.
+
+.. image:: r09_drop_vdd.png
+
+The ECO session's hold view against sign-off's on run 9:
+
+::
+
+    endpoints under 40 ps in the ECO session: 11602
+    sign-off minus session: mean +1.3 ps, median +1.1 ps, worst -15.7 ps, best +42.7 ps
+    1% of endpoints lose more than 2.4 ps
+    5% of endpoints lose more than 0.4 ps
+
+The gap is the stale-parasitics effect of section 5 and is not systematic,
+so the ECO's 13 ps margin stays. The ECO now repairs hold a second time on
+placement estimates of every net (8 ps margin). Run alone on run 8's
+database, before routing, that pass found 23 endpoints under its margin and
+added 24 buffers, among them two on the hop that missed by 3.1 ps. It has
+not been through a routed run in this record.
+
+The project's own checks all passed on run 9's final database, and each
+failed on its bad input. The lane registers are on their 1,568 sites, the
+eight chains shift through in 996 to 997 cycles, and SLVT is 9.5% of cells.

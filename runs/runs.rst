@@ -31,4 +31,7 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 8    7b6261e                final report +34.5    0.00      -10.8     0          0      7,583      r08
 8    7b6261e                ECO s-o      +33.1    0.00      -3.1      0          0      7,724      r08
 8    7b6261e                ECO 2 s-o    +32.8    0.00      -2.9      0          0      7,724      r08
+9    7b6261e                clock tree   +17.8    0.00      +0.9      -          -      -          r09
+9    7b6261e                global route met      0.00      repaired  0          -      -          r09
+9    7b6261e                ECO s-o      +24.8    0.00      +5.7      0          0      7,365      r09
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
