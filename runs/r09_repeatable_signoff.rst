@@ -234,3 +234,11 @@ not been through a routed run in this record.
 The project's own checks all passed on run 9's final database, and each
 failed on its bad input. The lane registers are on their 1,568 sites, the
 eight chains shift through in 996 to 997 cycles, and SLVT is 9.5% of cells.
+
+Sign-off was then run again on run 9's database with the configuration of
+commit 35e2f3a (eleven bench runs, an empty pending list) and ``--record``,
+which wrote ``runs/signoff.csv`` from it:
+
+::
+
+    SIGNOFF FAIL hinge_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
