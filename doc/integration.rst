@@ -18,22 +18,23 @@ edges. Its function and register map are given in the specification,
 *Hinge-MCE slice interface*. This datasheet gives what the top needs to
 place, supply, clock and time the slice.
 
-Figures are from run 8, second ECO, which is the second timing ECO on the
-routed database of run 8 with the whole sign-off run on its result. That
-run gave SIGNOFF FAIL. Hold and the static drop stayed open on their
-pending rows, and the electrical check failed only on a pending row that
-nothing matched any more, which has since been removed. A figure that no
+Figures are from run 9, which is one ``make signoff`` from a clean checkout
+of commit bb6bc5b, with sign-off run again on its final database under the
+present configuration. That gave SIGNOFF FAIL with 27 checks passed. Hold
+and the static drop are met. The one failure is port skew on clk, where a
+single stream input register misses the limit (section 3). A figure that no
 run has produced yet is marked as to be filled from the release run. The
 state of that database is summarized below.
 
 =============================== ====================================== =============================================
-Item                            Run 8, second ECO                      Note
+Item                            Run 9                                  Note
 =============================== ====================================== =============================================
-Setup WNS, SS, func             +32.8 ps                               worst path starts at an SRAM macro
-Hold WNS, FF, func and shift    -2.9 ps                                one scan hop, 1 of 16,621 endpoints, pending
-Static drop, VDD / VSS          3.003% / 1.44%                         limit 3%, VDD pending (section 4)
-Power, TT, workload             79.0 mW                                estimate, see section 9
-Placed cells, cell area         54,238, 7,724 um2                      TAPS = 8
+Setup WNS, SS, func             +24.8 ps                               worst path ends at a lane's clock gate enable
+Hold WNS, FF, func and shift    +5.7 ps                                at an SRAM data input, estimate (section 9)
+Port skew, clk, SS              58.7 ps                                limit 47.05 ps, missed on one register
+Static drop, VDD / VSS          2.20% / 1.44%                          limit 3%, met (section 4)
+Power, TT, workload             78.9 mW                                estimate, see section 9
+Placed cells, cell area         49,298, 7,365 um2                      TAPS = 8
 =============================== ====================================== =============================================
 
 2 Ports
@@ -44,7 +45,7 @@ are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
 from the edge of its clock as it arrives, on average, at the slice's own
 registers (section 3). The positions are pin centres in the slice's own
 coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
-as placed in run 8, second ECO. The pin placer chooses them in every run within the
+as placed in run 9. The pin placer chooses them in every run within the
 spans that ``flow/pins.tcl`` sets (west y 87.08 to 108.81, east y 1.08 to
 108.81, north x 102.68 to 216.54), so the release run's LEF is the
 reference. Buses keep bit order on the west and east edges, bit 0 to the
@@ -54,26 +55,27 @@ south, at a 0.096 um pitch. The ports are listed in the following table.
 Port                Dir   Side   Layer  Position (um)         Clock      Delay max/min ps  Load fF
 =================== ===== ====== ====== ===================== ========== ================= =======
 ``clk``             in    north  M5     x 178.09              -          -                 -
-``ring_clk``        in    north  M5     x 111.66              -          -                 -
-``rst_n``           in    north  M5     x 108.30              clk        0, see below      -
-``ring_rst_n``      in    north  M5     x 107.53              ring_clk   0, see below      -
+``ring_clk``        in    north  M5     x 111.95              -          -                 -
+``rst_n``           in    north  M5     x 110.41              clk        0, see below      -
+``ring_rst_n``      in    north  M5     x 106.67              ring_clk   0, see below      -
 ``s_axis_tvalid``   in    west   M4     y 90.25               clk        380 / 0           -
 ``s_axis_tdata``    in    west   M4     y 90.35 to 99.47      clk        380 / 0           -
 ``m_axis_tvalid``   out   east   M4     y 20.36               clk        470 / 0           10
 ``m_axis_tdata``    out   east   M4     y 20.46 to 32.65      clk        470 / 0           10
-``ring_in_data``    in    north  M5     x 102.73 to 107.34    ring_clk   2,250 / 0         -
-``ring_in_frame``   in    north  M5     x 103.21              ring_clk   2,250 / 0         -
-``ring_out_data``   out   north  M5     x 102.83 to 106.67    ring_clk   2,250 / 0         4
-``ring_out_frame``  out   north  M5     x 104.08              ring_clk   2,250 / 0         4
-``scan_en``         in    north  M5     x 215.92              untimed    -                 -
-``scan_in[0]``      in    north  M5     x 104.17              ring_clk   300 / 0           -
-``scan_in[7:1]``    in    north  M5     x 104.27 to 179.15    clk        300 / 0           -
-``scan_out``        out   north  M5     x 103.79 to 203.82    clk        300 / 0           4
+``ring_in_data``    in    north  M5     x 103.31 to 107.15    ring_clk   2,250 / 0         -
+``ring_in_frame``   in    north  M5     x 102.73              ring_clk   2,250 / 0         -
+``ring_out_data``   out   north  M5     x 102.83 to 104.56    ring_clk   2,250 / 0         4
+``ring_out_frame``  out   north  M5     x 104.65              ring_clk   2,250 / 0         4
+``scan_en``         in    north  M5     x 215.72              untimed    -                 -
+``scan_in[0]``      in    north  M5     x 104.75              ring_clk   300 / 0           -
+``scan_in[7:1]``    in    north  M5     x 104.84 to 178.57    clk        300 / 0           -
+``scan_out``        out   north  M5     x 104.94 to 201.52    clk        300 / 0           4
 ``VDD``, ``VSS``    inout -      M9     straps, section 4     -          -                 -
 =================== ===== ====== ====== ===================== ========== ================= =======
 
 The signal pins are 0.084 um deep into the outline and 0.024 um wide. The
-ring and scan pins are not in bit order. The scan ports keep the same
+ring pins are not in bit order. The scan pins are in bit order in run 9,
+but the pin placer does not keep them so. The scan ports keep the same
 budgets in both modes, and the stream and ring ports keep their functional
 budgets in scan shift.
 
@@ -91,23 +93,38 @@ Both clock trees are built inside the slice from its pin. The insertion
 delay of each tree is the mean arrival at its register clock pins, measured
 from the slice's clock pin with ``BUFx4_ASAP7_75t_R`` driving it. Port skew
 is the largest distance of a register on a port path from that mean. The
-figures of run 8, second ECO, are given below. SRAM clock pins are not
-among the register pins counted.
+figures of run 9 are given below. SRAM clock pins are not among the
+register pins counted.
 
 ========== =========== ========= ========================= ======== ========================= ===========================
 Clock      Period      Reg pins  SS mean (range), ps       TT, ps   FF mean (range), ps       Port skew SS / FF, ps
 ========== =========== ========= ========================= ======== ========================= ===========================
-clk        941 ps      7,393     335.4 (314.4 to 372.2)    246.1    196.1 (183.1 to 223.1)    26.2 / 26.3 (256 registers)
-ring_clk   5 ns        583       114.5 (109.8 to 123.1)    83.5     66.6 (63.4 to 68.9)       4.5 / 2.9 (84 registers)
+clk        941 ps      7,393     331.0 (305.2 to 393.7)    242.5    193.3 (178.4 to 247.8)    58.7 / 47.4 (256 registers)
+ring_clk   5 ns        583       111.3 (106.3 to 118.5)    81.4     64.9 (61.0 to 67.4)       4.9 / 3.9 (84 registers)
 ========== =========== ========= ========================= ======== ========================= ===========================
 
 The port skew limits are 5% of the period, 47.05 ps on clk and 250 ps on
 ring_clk. In scan shift both clocks run at 10 ns from one tester clock and
-the trees are the same.
+the trees are the same. The specification's clock tree table (section 6.2)
+gives another measure, the late arrival at the register and SRAM clock pins
+together, which reads higher. The port budgets count from the mean given
+here.
+
+Run 9 misses the clk limit. One register, ``g_lane[0].u_lane.input_data[11]``
+behind ``s_axis_tdata[11]``, arrives 58.7 ps after the mean at SS and
+47.4 ps after it at FF, against 47.05 ps. It sat alone behind a clock buffer
+for far registers that was hung below its leaf buffer. Every other port
+register of both clocks is within the limit. The clock tree step has since
+been changed to feed such buffers from the leaf buffer's input net, beside
+the leaf, and on placement estimates that register then arrives 13 ps
+before the mean of the lane input registers. No routed run has been made
+with the change yet, so the miss stands until one is. The slice's own
+timing of that bit already counts the late arrival, with +7.9 ps of hold at
+FF and +295.8 ps of setup at SS from the pin.
 
 The port budgets of section 2 count from the mean arrival, so the top must
 balance its clock tree against the slice as a sink whose insertion delay is
-that mean (335.4 ps at SS and 196.1 ps at FF on clk). The registers of the
+that mean (331.0 ps at SS and 193.3 ps at FF on clk). The registers of the
 sample-interface block that launch ``s_axis`` and those of the RF output
 block that capture ``m_axis`` must see their clk edge at the same time as
 the slice's registers do. The ring runs from slice to slice, so with the
@@ -142,7 +159,7 @@ builds it, is given in the following table. Every stripe has an offset of
 Layer            Width um         Pitch um     Note
 ================ ================ ============ ============================================================
 M1, M2           0.018            row          rails on every row
-M5               0.12             5.4          10.8 in run 8, now one strap of each net in every macro channel
+M5               0.12             5.4          one strap of each net in every macro channel (10.8 up to run 8)
 M6               0.288            10.8
 M7               0.544            10.8
 M8               1.6              10.8
@@ -159,18 +176,17 @@ chip-level budget. The table below gives that share for a chip-level
 budget of 3% per rail, the same figure as the slice's own limit.
 
 ====== ======================= ============================= =====================================
-Rail   Run 8, second ECO       Share of a 3% chip budget     Committed grid (M5 at 5.4 um)
+Rail   Run 9                   Share of a 3% chip budget     Worst point (x, y um)
 ====== ======================= ============================= =====================================
-VDD    3.003% (21.0 mV)        100.1%                        to be filled from the release run
-VSS    1.44% (10.1 mV)         48%                           to be filled from the release run
+VDD    2.20% (15.4 mV)         73%                           lane 2 coefficient macro (46.7, 15.0)
+VSS    1.44% (10.1 mV)         48%                           lane 3 coefficient macro (59.1, 15.0)
 ====== ======================= ============================= =====================================
 
-The VDD figure of run 8 lies in the rows between the lane 0 and lane 1
-coefficient macros (at x 65.5, y 57.0 um), where the M5 straps at 10.8 um
-fed the rails from one end. The grid has since been committed with M5 at
-5.4 um, but no whole run has been made on it. At run 8's figure a 3% chip
-budget leaves nothing for the top on VDD, so the chip budget has to be
-shared out between the levels before the top's grid is sized.
+Run 9 was made on the committed grid, with the M5 straps at 5.4 um. Both
+worst points lie inside coefficient macros, where the figure rests on the
+3 mW assumed for each macro. A 3% chip budget leaves the top 0.80%
+(5.6 mV) on VDD and 1.56% (10.9 mV) on VSS, so the chip budget still has to
+be shared out between the levels before the top's grid is sized.
 
 5 Placement
 ===========
@@ -241,10 +257,10 @@ discarded.
 
 The slice has eight chains, stitched after placement by
 ``flow/scan_stitch.tcl``. Every scan flop takes ``SI`` and every clock gate
-is open while ``scan_en`` is high. The chains of run 8, second ECO, traced
-on its final database, are given below. A hop is a QN-to-SI connection, so
-a chain with an odd number of flops shifts out the complement of what was
-shifted in, as the scan shift simulation of run 8 shows.
+is open while ``scan_en`` is high. The chains of run 9, traced on its final
+database, are given below. A hop is a QN-to-SI connection, so a chain with
+an odd number of flops shifts out the complement of what was shifted in, as
+the scan shift simulation of run 9 shows.
 
 ======= ======= ======================================================= ==========
 Chain   Flops   Content                                                 Output
@@ -258,9 +274,10 @@ Chain 0 opens with the ring_clk flops, so ``scan_in[0]`` is timed against
 ring_clk. The lockup latch (``scan_lockup_0``, ``DLLx1_ASAP7_75t_L`` clocked
 by ring_clk) holds the data for half a shift period where the chain passes
 to clk flops. No chain ends on a synchronizer's first stage. Shift runs at
-100 MHz on both clocks from one tester clock, with setup at +871.3 ps at SS.
-Hold at FF misses by 2.9 ps on one hop in run 8, second ECO
-(``coef_write_address[4]`` to ``root_write_data[6]``), which is pending.
+100 MHz on both clocks from one tester clock, with setup at +853.3 ps at SS.
+Hold at FF is met in run 9. The worst scan hop has +8.7 ps
+(``u_fading_gen.endpoint_high[9]`` to ``g_lane[1].u_lane.product_im_sum[0]``),
+and the hop from the lockup latch has +4,884 ps.
 
 8 Ring
 ======
@@ -316,11 +333,12 @@ would otherwise count the clock port's driver into every arc.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at every
 corner (specification, section 7), so every figure that rests on them is
-an estimate. These are the block's own setup slack at SS, whose worst path
-starts at the read data of the even fading-state macro, the macros' share
-of the 79.0 mW, and the static drop of section 4, which assumes 3 mW for
-each macro. The port arcs of the Liberty views start or end at registers
-and pass no macro.
+an estimate. These are the setup slack at SS of paths from the macros (at
+worst +42.7 ps, from the read data of the even fading-state macro), the
+worst hold slack at FF (+5.7 ps, at a data input of the even delay-line
+macro), the macros' 65.4 mW of the 78.9 mW, and the static drop of
+section 4, which assumes 3 mW for each macro. The port arcs of the Liberty
+views start or end at registers and pass no macro.
 
 10 Lane placement script
 ========================
@@ -333,7 +351,7 @@ columns of 30 bits, bit 0 to the south, in flow order from west to east at
 the same x in every lane. The columns start at 40% of the lane width, at a
 2.16 um pitch with a 4.32 um gap after the multiplier output, each centred
 on its lane's stripe and clear of the tap cells. The registers get FIXED
-status, so the tools place the remaining logic around them. In run 8 it
+status, so the tools place the remaining logic around them. In run 9 it
 fixed 1,568 registers in 14 columns of 4 lanes (112 bits are absent from
 the netlist because synthesis removes them).
 
@@ -349,6 +367,5 @@ lacks one of the registers. It writes the list of placed registers to
 again in a scratch work folder and compares the two lists line by line.
 ``make lane-sites`` checks that every listed register is still on its site
 and FIXED in the final database, after clock tree synthesis and routing.
-Both passed in run 8 (1,568 registers on the same sites, and all 1,568 on
-their sites in the final database). The same site check on the database
-of run 8, second ECO, also passes for all 1,568 registers.
+Both passed in run 9 (1,568 registers on the same sites, and all 1,568 on
+their sites in the final database).
