@@ -242,3 +242,38 @@ which wrote ``runs/signoff.csv`` from it:
 ::
 
     SIGNOFF FAIL hinge_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+7 Run 10
+========
+
+Run 10 continues run 9's placement, taken from a flow folder whose
+``3_place.odb`` equals run 9's, through ``make signoff`` of commit 8ba359f:
+the clock tree step with the far-register buffers fed beside their leaf,
+global and detailed route, the ECO with its second hold pass (1,019 buffers
+on extracted parasitics, then 41 on placement estimates), and sign-off.
+
+::
+
+    SIGNOFF PASS hinge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+================================ ===============
+Figure                           Run 10
+================================ ===============
+Setup WNS, SS                    +40.3 ps
+Hold WNS, FF (both modes)        +4.5 ps
+Clock pin slew, worst (TT)       40.5 ps
+Port skew, SS                    20.8 ps
+IR drop, VDD / VSS               2.20% / 1.44%
+Placed cells                     49,259
+Cell area                        7,362 um2
+Wire length                      307,544 um
+Power, workload                  78.9 mW
+================================ ===============
+
+The worst hold endpoint is ``coef_write_data[12]`` QN to the lane 0
+coefficient macro's ``wdata_in[12]``, at +4.5 ps, short of the +5 ps aimed
+at for flat timing at the chip top. The ECO's hold view against sign-off's
+had a mean gap of +0.3 ps, 1% of endpoints losing more than 6.8 ps and the
+worst 22.6 ps, so the second pass did not close the gap on every endpoint.
+The hand-off views, their checks and the project's own checks of this
+``make signoff`` had not finished when this record was written.

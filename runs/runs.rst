@@ -34,4 +34,5 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 9    7b6261e                clock tree   +17.8    0.00      +0.9      -          -      -          r09
 9    7b6261e                global route met      0.00      repaired  0          -      -          r09
 9    7b6261e                ECO s-o      +24.8    0.00      +5.7      0          0      7,365      r09
+10   7b6261e                ECO s-o      +40.3    0.00      +4.5      0          0      7,362      r09
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
