@@ -90,39 +90,6 @@ eco-stage:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
-# Last hold repair on the ECO's routed and extracted database
-# ----------------------------------------------------------------------------
-# Endpoints that the ECO left under the margin get a delay buffer beside
-# their pin, and only the nets that change are routed again. The margin
-# covers the +5 ps that a chip top's flat timing may take off a block's
-# internal hold, plus the stub that the extraction does not yet hold. An
-# endpoint with less setup slack than the room is left and listed.
-HOLD_VARIANT          = hold
-HOLD_RESULTS          = $(FLOW_WORK)/results/asap7/hinge_slice/$(HOLD_VARIANT)
-ECO_FINAL_HOLD_MARGIN ?= 8
-ECO_FINAL_SETUP_ROOM  ?= 60
-ECO_FINAL_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-
-# The database that sign-off, the views and the project's checks read
-FINAL_RESULTS = $(HOLD_RESULTS)
-
-.PHONY: eco-hold eco-hold-stage
-
-eco-hold: eco
-	$(MAKE) --no-print-directory eco-hold-stage
-
-eco-hold-stage:
-	mkdir -p $(HOLD_RESULTS) $(FLOW_WORK)/logs/asap7/hinge_slice/$(HOLD_VARIANT)
-	cp $(ECO_RESULTS)/6_final.odb $(HOLD_RESULTS)/6_eco_in.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_eco_in.sdc
-	cp $(ECO_RESULTS)/6_final.spef $(HOLD_RESULTS)/6_eco_in.spef
-	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) ECO_FINAL_HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) \
-	  ECO_FINAL_SETUP_ROOM=$(ECO_FINAL_SETUP_ROOM) ECO_FINAL_HOLD_BUFFER=$(ECO_FINAL_HOLD_BUFFER) \
-	  ECO_SDC=$(CURDIR)/constraints/hinge_slice_func.sdc \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
-	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) do-6_report do-gds
-
-# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 # The checks take the flow's own settings, as ORFS resolves them
@@ -177,10 +144,10 @@ signoff-function:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Every check on the final database after the hold stage, then the hand-off views
+# Every check on the final database after the ECO, then the hand-off views
 # from sign-off's parasitics with their checks, and the project's own checks,
 # which run whatever the verdict
-signoff: eco-hold
+signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \
