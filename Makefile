@@ -90,6 +90,37 @@ eco-stage:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
+# Last hold repair on the ECO's routed and extracted database
+# ----------------------------------------------------------------------------
+# Endpoints that the ECO left under the margin get a delay buffer beside
+# their pin. The clock nets keep their wires and every other net is routed
+# again. The margin is the +5 ps that a chip top's flat timing may take off
+# a block's internal hold, plus 3 ps for routing every data net again. An
+# endpoint with less setup slack than the room is left and listed. Not yet
+# part of make signoff: sign-off reads it with -D variant=hold.
+HOLD_VARIANT          = hold
+HOLD_RESULTS          = $(FLOW_WORK)/results/asap7/hinge_slice/$(HOLD_VARIANT)
+ECO_FINAL_HOLD_MARGIN ?= 8
+ECO_FINAL_SETUP_ROOM  ?= 60
+ECO_FINAL_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+
+.PHONY: eco-hold eco-hold-stage
+
+eco-hold: eco
+	$(MAKE) --no-print-directory eco-hold-stage
+
+eco-hold-stage:
+	mkdir -p $(HOLD_RESULTS) $(FLOW_WORK)/logs/asap7/hinge_slice/$(HOLD_VARIANT)
+	cp $(ECO_RESULTS)/6_final.odb $(HOLD_RESULTS)/6_eco_in.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_eco_in.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(HOLD_RESULTS)/6_eco_in.spef
+	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) ECO_FINAL_HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) \
+	  ECO_FINAL_SETUP_ROOM=$(ECO_FINAL_SETUP_ROOM) ECO_FINAL_HOLD_BUFFER=$(ECO_FINAL_HOLD_BUFFER) \
+	  ECO_SDC=$(CURDIR)/constraints/hinge_slice_func.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) do-6_report do-gds
+
+# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 # The checks take the flow's own settings, as ORFS resolves them
