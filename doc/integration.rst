@@ -18,24 +18,29 @@ edges. Its function and register map are given in the specification,
 *Hinge-MCE slice interface*. This datasheet gives what the top needs to
 place, supply, clock and time the slice.
 
-Figures are from run 9, which is one ``make signoff`` from a clean checkout
-of commit bb6bc5b, with sign-off run again on its final database under the
-present configuration. That gave SIGNOFF FAIL with 27 checks passed. Hold
-and the static drop are met. The one failure is port skew on clk, where a
-single stream input register misses the limit (section 3). A figure that no
-run has produced yet is marked as to be filled from the release run. The
-state of that database is summarized below.
+Figures are from run 11, which is one ``make signoff`` from a clean checkout
+of commit d8fb884, and from the release run of sign-off on its final
+database. Both gave SIGNOFF PASS, the release run with 29 checks passed.
+This is release 1.0 of the slice. The state of that database is summarized
+below.
 
 =============================== ====================================== =============================================
-Item                            Run 9                                  Note
+Item                            Run 11                                 Note
 =============================== ====================================== =============================================
-Setup WNS, SS, func             +24.8 ps                               worst path ends at a lane's clock gate enable
-Hold WNS, FF, func and shift    +5.7 ps                                at an SRAM data input, estimate (section 9)
-Port skew, clk, SS              58.7 ps                                limit 47.05 ps, missed on one register
-Static drop, VDD / VSS          2.20% / 1.44%                          limit 3%, met (section 4)
+Setup WNS, SS, func             +40.3 ps                               limit 0
+Hold WNS, FF, func and shift    +4.5 ps                                at an SRAM data input, estimate (section 9)
+Port skew, clk, SS              20.8 ps                                limit 47.05 ps
+Static drop, VDD / VSS          2.20% / 1.44%                          limit 3% (section 4)
 Power, TT, workload             78.9 mW                                estimate, see section 9
-Placed cells, cell area         49,298, 7,365 um2                      TAPS = 8
+Placed cells, cell area         49,259, 7,362 um2                      TAPS = 8
 =============================== ====================================== =============================================
+
+Hold inside the slice is +4.5 ps at FF, 0.5 ps short of the +5 ps that a
+top's flat timing may take off a block's internal hold. If the top times
+the slice flat, it should check the two coefficient macros' ``wdata_in[12]``
+pins of lanes 0 and 1 (+4.5 and +6.2 ps). A last hold stage has since
+raised the slice's hold to +10.5 ps on the same layout, but it is not part
+of this release (run record of runs 11 and 12).
 
 2 Ports
 =======
@@ -45,11 +50,12 @@ are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
 from the edge of its clock as it arrives, on average, at the slice's own
 registers (section 3). The positions are pin centres in the slice's own
 coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
-as placed in run 9. The pin placer chooses them in every run within the
-spans that ``flow/pins.tcl`` sets (west y 87.08 to 108.81, east y 1.08 to
-108.81, north x 102.68 to 216.54), so the release run's LEF is the
-reference. Buses keep bit order on the west and east edges, bit 0 to the
-south, at a 0.096 um pitch. The ports are listed in the following table.
+as placed in run 11, the same as in run 9. The pin placer chooses them in
+every run within the spans that ``flow/pins.tcl`` sets (west y 87.08 to
+108.81, east y 1.08 to 108.81, north x 102.68 to 216.54), so the release's
+LEF (run 11) is the reference. Buses keep bit order on the west and east
+edges, bit 0 to the south, at a 0.096 um pitch. The ports are listed in the
+following table.
 
 =================== ===== ====== ====== ===================== ========== ================= =======
 Port                Dir   Side   Layer  Position (um)         Clock      Delay max/min ps  Load fF
@@ -74,7 +80,7 @@ Port                Dir   Side   Layer  Position (um)         Clock      Delay m
 =================== ===== ====== ====== ===================== ========== ================= =======
 
 The signal pins are 0.084 um deep into the outline and 0.024 um wide. The
-ring pins are not in bit order. The scan pins are in bit order in run 9,
+ring pins are not in bit order. The scan pins are in bit order in run 11,
 but the pin placer does not keep them so. The scan ports keep the same
 budgets in both modes, and the stream and ring ports keep their functional
 budgets in scan shift.
@@ -93,15 +99,15 @@ Both clock trees are built inside the slice from its pin. The insertion
 delay of each tree is the mean arrival at its register clock pins, measured
 from the slice's clock pin with ``BUFx4_ASAP7_75t_R`` driving it. Port skew
 is the largest distance of a register on a port path from that mean. The
-figures of run 9 are given below. SRAM clock pins are not among the
+figures are sign-off's, from run 11. SRAM clock pins are not among the
 register pins counted.
 
-========== =========== ========= ========================= ======== ========================= ===========================
-Clock      Period      Reg pins  SS mean (range), ps       TT, ps   FF mean (range), ps       Port skew SS / FF, ps
-========== =========== ========= ========================= ======== ========================= ===========================
-clk        941 ps      7,393     331.0 (305.2 to 393.7)    242.5    193.3 (178.4 to 247.8)    58.7 / 47.4 (256 registers)
-ring_clk   5 ns        583       111.3 (106.3 to 118.5)    81.4     64.9 (61.0 to 67.4)       4.9 / 3.9 (84 registers)
-========== =========== ========= ========================= ======== ========================= ===========================
+========== =========== ========= ============ ======== ============ ===========================
+Clock      Period      Reg pins  SS mean, ps  TT, ps   FF mean, ps  Port skew SS / FF, ps
+========== =========== ========= ============ ======== ============ ===========================
+clk        941 ps      7,393     332.8        243.7    194.3        20.8 / 16.6 (256 registers)
+ring_clk   5 ns        583       111.4        81.5     65.0         5.2 / 4.0 (84 registers)
+========== =========== ========= ============ ======== ============ ===========================
 
 The port skew limits are 5% of the period, 47.05 ps on clk and 250 ps on
 ring_clk. In scan shift both clocks run at 10 ns from one tester clock and
@@ -110,21 +116,12 @@ gives another measure, the late arrival at the register and SRAM clock pins
 together, which reads higher. The port budgets count from the mean given
 here.
 
-Run 9 misses the clk limit. One register, ``g_lane[0].u_lane.input_data[11]``
-behind ``s_axis_tdata[11]``, arrives 58.7 ps after the mean at SS and
-47.4 ps after it at FF, against 47.05 ps. It sat alone behind a clock buffer
-for far registers that was hung below its leaf buffer. Every other port
-register of both clocks is within the limit. The clock tree step has since
-been changed to feed such buffers from the leaf buffer's input net, beside
-the leaf, and on placement estimates that register then arrives 13 ps
-before the mean of the lane input registers. No routed run has been made
-with the change yet, so the miss stands until one is. The slice's own
-timing of that bit already counts the late arrival, with +7.9 ps of hold at
-FF and +295.8 ps of setup at SS from the pin.
+Every port register of both clocks is within the limit. The worst on clk
+is ``g_lane[0].u_lane.input_data[14]``, 20.8 ps before the mean at SS.
 
 The port budgets of section 2 count from the mean arrival, so the top must
 balance its clock tree against the slice as a sink whose insertion delay is
-that mean (331.0 ps at SS and 193.3 ps at FF on clk). The registers of the
+that mean (332.8 ps at SS and 194.3 ps at FF on clk). The registers of the
 sample-interface block that launch ``s_axis`` and those of the RF output
 block that capture ``m_axis`` must see their clk edge at the same time as
 the slice's registers do. The ring runs from slice to slice, so with the
@@ -176,13 +173,13 @@ chip-level budget. The table below gives that share for a chip-level
 budget of 3% per rail, the same figure as the slice's own limit.
 
 ====== ======================= ============================= =====================================
-Rail   Run 9                   Share of a 3% chip budget     Worst point (x, y um)
+Rail   Run 11                  Share of a 3% chip budget     Worst point (x, y um)
 ====== ======================= ============================= =====================================
 VDD    2.20% (15.4 mV)         73%                           lane 2 coefficient macro (46.7, 15.0)
 VSS    1.44% (10.1 mV)         48%                           lane 3 coefficient macro (59.1, 15.0)
 ====== ======================= ============================= =====================================
 
-Run 9 was made on the committed grid, with the M5 straps at 5.4 um. Both
+Run 11 was made on the committed grid, with the M5 straps at 5.4 um. Both
 worst points lie inside coefficient macros, where the figure rests on the
 3 mW assumed for each macro. A 3% chip budget leaves the top 0.80%
 (5.6 mV) on VDD and 1.56% (10.9 mV) on VSS, so the chip budget still has to
@@ -215,7 +212,7 @@ they reach the pins. The abstract obstructs M1 to M8 over the outline,
 apart from a strip along each edge as deep as that edge's pins, so the top
 routes its signals around the slice and reaches the pins from outside.
 No run has placed the slice in a top, so the keep-out that the top's cells
-need at the outline is to be filled from the top's own DRC.
+need at the outline has not been measured. The top's own DRC decides it.
 
 Slices can abut only on their pinless edges. Two slices stacked south edge
 to south edge, the upper at R0 and the lower at MX, share no pins, and
@@ -257,10 +254,10 @@ discarded.
 
 The slice has eight chains, stitched after placement by
 ``flow/scan_stitch.tcl``. Every scan flop takes ``SI`` and every clock gate
-is open while ``scan_en`` is high. The chains of run 9, traced on its final
+is open while ``scan_en`` is high. The chains of run 11, traced on its final
 database, are given below. A hop is a QN-to-SI connection, so a chain with
 an odd number of flops shifts out the complement of what was shifted in, as
-the scan shift simulation of run 9 shows.
+the scan shift simulation of run 11 shows.
 
 ======= ======= ======================================================= ==========
 Chain   Flops   Content                                                 Output
@@ -275,9 +272,9 @@ ring_clk. The lockup latch (``scan_lockup_0``, ``DLLx1_ASAP7_75t_L`` clocked
 by ring_clk) holds the data for half a shift period where the chain passes
 to clk flops. No chain ends on a synchronizer's first stage. Shift runs at
 100 MHz on both clocks from one tester clock, with setup at +853.3 ps at SS.
-Hold at FF is met in run 9. The worst scan hop has +8.7 ps
-(``u_fading_gen.endpoint_high[9]`` to ``g_lane[1].u_lane.product_im_sum[0]``),
-and the hop from the lockup latch has +4,884 ps.
+Hold at FF is met in run 11. The worst scan hop has +10.0 ps (into
+``m_axis_tdata[97]``), and the hop from the lockup latch has +4,882 ps in
+shift.
 
 8 Ring
 ======
@@ -326,17 +323,49 @@ View                                Corners and modes         Content
 
 Each port delay of the hand-off constraints is the budget of section 2
 plus or minus the clock arrival at its reference register, the register
-nearest the mean, at that corner. The numbers are to be filled from the
-release run's views. A Liberty view is written from a copy of the
-functional constraints without driving cells, because the timing model
-would otherwise count the clock port's driver into every arc.
+nearest the mean of the late arrivals, at that corner. A maximum input
+delay is the budget plus the late arrival, a minimum the early arrival. A
+maximum output delay is the budget less the late arrival, a minimum the
+early arrival negated. The functional constraints of run 11's views, in ps,
+are given below.
+
+=============================== ===================== ===================== =====================
+Item                            SS max / min          TT max / min          FF max / min
+=============================== ===================== ===================== =====================
+clk reference, late / early     356.7 / 308.9         261.3 / 226.2         207.9 / 180.8
+ring_clk reference, late/early  120.7 / 102.1         87.9 / 75.1           70.0 / 60.0
+``s_axis_*`` input              736.7 / 308.9         641.3 / 226.2         587.9 / 180.8
+``m_axis_*`` output             113.3 / -308.9        208.7 / -226.2        262.1 / -180.8
+``ring_in_*`` input             2,370.7 / 102.1       2,337.9 / 75.1        2,320.0 / 60.0
+``ring_out_*`` output           2,129.3 / -102.1      2,162.1 / -75.1       2,180.0 / -60.0
+``scan_in[0]`` input            420.7 / 102.1         387.9 / 75.1          370.0 / 60.0
+``scan_in[7:1]`` input          656.7 / 308.9         561.3 / 226.2         507.9 / 180.8
+``scan_out`` output             -56.7 / -308.9        38.7 / -226.2         92.1 / -180.8
+=============================== ===================== ===================== =====================
+
+The clk reference registers are
+``u_corr_unit.g_column[1].g_row[2].entry_value[35]`` (SS),
+``g_lane[2].u_lane.tap_register_0[58]`` (TT) and
+``u_fading_gen.g_pair[4].pair_register[44]`` (FF). The shift-mode files
+take their own reference register, and differ from these by at most
+4.4 ps. A Liberty view is written from a copy of the functional
+constraints without driving cells, because the timing model would
+otherwise count the clock port's driver into every arc. Each view matches
+flat timing of the routed netlist with its extraction within 0.6 ps, port
+by port, in run 11.
+
+The Liberty views hold the late clock-to-output only. A top's hold check on
+the output ports therefore reads the late arrival where the early one
+applies, which is optimistic by the spread between them, up to 72 ps at SS
+and 41 ps at FF (run 8's views). The hand-off SDC's minimum output delays
+count from the early arrival and are not affected.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at every
 corner (specification, section 7), so every figure that rests on them is
 an estimate. These are the setup slack at SS of paths from the macros (at
-worst +42.7 ps, from the read data of the even fading-state macro), the
-worst hold slack at FF (+5.7 ps, at a data input of the even delay-line
-macro), the macros' 65.4 mW of the 78.9 mW, and the static drop of
+worst +43.9 ps in run 11, from the read data of the even fading-state
+macro), the worst hold slack at FF (+4.5 ps, at ``wdata_in[12]`` of lane
+0's coefficient macro), the macros' 65.4 mW of the 78.9 mW, and the static drop of
 section 4, which assumes 3 mW for each macro. The port arcs of the Liberty
 views start or end at registers and pass no macro.
 
@@ -351,7 +380,7 @@ columns of 30 bits, bit 0 to the south, in flow order from west to east at
 the same x in every lane. The columns start at 40% of the lane width, at a
 2.16 um pitch with a 4.32 um gap after the multiplier output, each centred
 on its lane's stripe and clear of the tap cells. The registers get FIXED
-status, so the tools place the remaining logic around them. In run 9 it
+status, so the tools place the remaining logic around them. In run 11 it
 fixed 1,568 registers in 14 columns of 4 lanes (112 bits are absent from
 the netlist because synthesis removes them).
 
@@ -367,5 +396,5 @@ lacks one of the registers. It writes the list of placed registers to
 again in a scratch work folder and compares the two lists line by line.
 ``make lane-sites`` checks that every listed register is still on its site
 and FIXED in the final database, after clock tree synthesis and routing.
-Both passed in run 9 (1,568 registers on the same sites, and all 1,568 on
+Both passed in run 11 (1,568 registers on the same sites, and all 1,568 on
 their sites in the final database).

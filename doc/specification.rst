@@ -449,24 +449,30 @@ tree, therefore gets a chain of BUFx2 delay buffers at its input until the
 mean arrival of its registers meets the latest branch of its clock. After
 that the scan chains are regrouped by leaf net (section 9).
 
-In run 9 nine far-register buffers and 179 delay buffers went in, and the
-branch means of ``clk`` moved from 305 to 368 ps before the balance to 378
-to 402 ps after it (SS, placement estimates). The late clock arrival at the
-clock pins of registers and SRAMs on run 9's extracted layout is given
-below.
+In run 11 nine far-register buffers and 179 delay buffers went in, and the
+branch means of ``clk`` moved from 306 to 387 ps before the balance to 378
+to 403 ps after it (SS, placement estimates). The late clock arrival, with
+the 5% late derate, at the clock pins of registers and SRAMs on run 11's
+extracted layout is given below.
 
 ========== ======== ============ ============ ============
 Clock      Corner   Min (ps)     Mean (ps)    Max (ps)
 ========== ======== ============ ============ ============
-clk        SS       327.7        356.1        420.2
-clk        FF       189.1        207.2        263.6
-ring_clk   SS       115.2        120.5        123.9
-ring_clk   FF       65.8         69.9         72.5
+clk        SS       332.6        357.4        392.2
+clk        TT       240.7        261.2        298.1
+clk        FF       188.8        208.0        245.8
+ring_clk   SS       114.9        120.6        124.1
+ring_clk   TT       83.1         88.0         91.1
+ring_clk   FF       65.6         70.0         72.9
 ========== ======== ============ ============ ============
 
-The thirteen SRAM clock pins of ``clk`` see 31 to 84 ps of slew at SS, the
-most at the even fading-state macro (84.0 ps) and the roots macro
-(70.8 ps), whose buffers stand 47 and 31 um from the macro. Sign-off's
+Sign-off's port skew in run 11, the largest distance of a port register's
+clock from the mean over the registers, is 20.8 ps on ``clk`` and 5.2 ps on
+``ring_clk`` at SS (16.6 and 4.0 ps at FF), against 47.05 and 250 ps.
+
+The thirteen SRAM clock pins of ``clk`` see 31 to 84 ps of slew at SS in run
+11, the most at the even fading-state macro (84.2 ps) and the roots macro
+(67.7 ps), whose buffers stand 46.5 and 31.2 um from the macro. Sign-off's
 clock-pin slew limit of 60 ps at TT applies to the 7,976 register and latch
 clock pins. The SRAM clock pins are held by sign-off's electrical check to
 the macros' Liberty limit of 227 ps at every corner.

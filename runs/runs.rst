@@ -8,9 +8,10 @@ Flow runs
 
 Each run that decided something is listed below. Setup is at SS, hold at
 FF, both in ps. A dash marks a figure that the stage does not give. "s-o"
-marks the whole sign-off run on the ECO's final database. The area is the
-standard-cell area. Runs 1 to 3 recorded it with the 5,852 um2 of the nine
-macros included, which is taken off here.
+marks the whole sign-off run on the ECO's final database, and "hold s-o"
+on the last hold stage's. The area is the standard-cell area. Runs 1 to 3
+recorded it with the 5,852 um2 of the nine macros included, which is taken
+off here.
 
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
 Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow   DRC    Cells um2  Record
@@ -35,4 +36,6 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 9    7b6261e                global route met      0.00      repaired  0          -      -          r09
 9    7b6261e                ECO s-o      +24.8    0.00      +5.7      0          0      7,365      r09
 10   7b6261e                ECO s-o      +40.3    0.00      +4.5      0          0      7,362      r09
+11   7b6261e                ECO s-o      +40.3    0.00      +4.5      0          0      7,362      r11
+12   7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r11
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

@@ -4,34 +4,51 @@
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the final database of run 10: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
+The picture shows the final database of run 11: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: SIGNOFF PASS on run 10, not yet from one command on a clean checkout. RTL frozen** at commit 7b6261e with the outline below. Run 10 is `make signoff` of commit 8ba359f (the flow scripts of the present commit) on run 9's placed database. The placement of any clean checkout is byte-equal to run 9's, because the flow now repeats exactly: two clones in folders of different names gave byte-equal databases from synthesis through global placement (`runs/r09_repeatable_signoff.rst`). Sign-off gave SIGNOFF PASS with 29 checks passed, and `signoff/pending` is empty. The hand-off views and the project's own checks of that `make signoff` had not finished when these figures were written. Hold at FF is +4.5 ps, short of the +5 ps aim for a chip-level margin. Run 9, one `make signoff` from a clean checkout of bb6bc5b, gave SIGNOFF FAIL on port skew (58.7 ps, one register behind a far-register clock buffer), which run 10's clock tree step fixes.
+**Status: signed off, release 1.0.** Run 11 is one `make signoff` from a clean checkout of commit d8fb884: SIGNOFF PASS, the hand-off views and all of the project's own checks pass, and each check fails on its bad input. The release run (`signoff run signoff/hinge_slice.toml --release`) on run 11's final database gave SIGNOFF PASS with 29 checks passed. `signoff/pending` is empty. The RTL is frozen at commit 7b6261e with the outline below. The present commit runs the same `make signoff` as d8fb884: since then only the documents and records changed and the `make eco-hold` target was added, which `make signoff` does not run. Hold at FF is +4.5 ps, short of the +5 ps aimed at for a chip top's flat timing; run 12, the last hold stage on run 11's ECO database, reached +10.5 ps with SIGNOFF PASS, but is not yet part of `make signoff` (open items).
 
 ## Targets and results
 
-Run 10 is `make signoff` of commit 8ba359f from run 9's placed database. Run 9 is one `make signoff` from a clean checkout of bb6bc5b. Both use the RTL of 7b6261e. `runs/signoff.csv` holds sign-off's recorded figures of run 9.
+Run 11 is one `make signoff` from a clean checkout of d8fb884, with the RTL of 7b6261e, at 8 threads, in 3 h 2 min. Its databases are byte-equal to run 10's from synthesis through the timing ECO. Run 12 is the last hold stage (`make eco-hold`'s script and settings) on a database byte-equal to run 11's ECO result, judged by a whole sign-off run. `runs/signoff.csv` holds sign-off's recorded figures of run 11.
 
-| Target | Specification | Run 10 | Run 9 |
+| Target | Specification | Run 11 (release 1.0) | Run 12 (hold stage) |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | +40.3 ps, TNS 0 | setup WNS +24.8 ps, TNS 0 |
-| Hold, every corner, both modes | met | +4.5 ps worst (FF, an SRAM data input), both modes | +5.7 ps worst (FF, an SRAM data input); every scan hop above it |
-| Clock pin slew at TT | at most 60 ps | 40.5 ps | 41.4 ps |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 20.8 ps | 58.7 ps on one register, **missed** (fixed in run 10) |
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +40.3 ps, TNS 0 | +31.5 ps, TNS 0 |
+| Hold, every corner, both modes | met | +4.5 ps worst (FF, an SRAM data input), both modes; +5 ps aim missed by 0.5 ps | +10.5 ps worst (FF, a scan hop), both modes |
+| Clock pin slew at TT | at most 60 ps | 40.5 ps | 40.1 ps |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 20.8 ps | 21.0 ps |
 | Electrical (slew, capacitance, fanout) | Liberty's limits | met | met |
 | Static IR drop | 3% per rail | VDD 2.20%, VSS 1.44% | VDD 2.20%, VSS 1.44% |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 307,544 um | 0 router violations, 307,952 um, no DRC marker judged |
-| Throughput | 32 cycles a vector, 33.2 MS/s a stream | same | 32 cycles, 33.2 MS/s (bench `workload`) |
-| Latency, constant | at most 48 cycles | same | 38 cycles in every bench run |
-| Size | about 50,000 cells | 49,259 placed | 49,687 cells at synthesis, TAPS = 8; 49,298 placed |
-| Outline | 2:1, 54% starting utilization | same | fixed at RTL freeze (run 3): die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8% |
-| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain | 996 to 997 flops a chain, shift simulation passes through all eight |
-| SLVT share | at most 28% of cells | not run yet | 9.5% |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 DRC markers judged, 307,544 um | 0 router violations, 0 DRC markers judged, 307,630 um |
+| Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s (bench `workload`) | same RTL |
+| Latency, constant | at most 48 cycles | 38 cycles in every bench run | same RTL |
+| Size | about 50,000 cells | 49,687 cells at synthesis, TAPS = 8; 49,259 placed | 49,261 placed |
+| Outline | 2:1, 54% starting utilization | die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8%, fixed at RTL freeze | same |
+| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | not simulated |
+| SLVT share | at most 28% of cells | 9.5% | not measured |
 | Power, workload | not bounded | 78.9 mW | 78.9 mW |
-| Coverage | sign-off's bars | 591 of 591 lines, 199 of 199 branches | 591 of 591 lines, 199 of 199 branches (eleven bench runs, at commit 206ea8f) |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | SIGNOFF FAIL, 24 checks passed; clocks (port skew), stale pending rows and record failed |
+| Coverage | sign-off's bars | 591 of 591 lines, 199 of 199 branches (eleven bench runs) | same RTL |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**; release run: 29 checks passed | SIGNOFF PASS, 29 checks passed |
 
-The project's own checks ran on run 9's final database: all six pass, and each fails on its bad input. Records: `runs/r09_repeatable_signoff.rst`; earlier runs in `runs/runs.rst`.
+Records: `runs/r11_clean_signoff_release.rst` for runs 11 and 12 and the release run, `runs/r09_repeatable_signoff.rst` for the repeatable flow; every run in `runs/runs.rst`.
+
+## Release 1.0
+
+Release 1.0 is run 11's final database, from commit d8fb884. `make views` builds these views from it into `build/views` (none is committed):
+
+| View | Content |
+|---|---|
+| `hinge_slice.gds` | the routed layout, with the SRAM macros as empty cells |
+| `hinge_slice.lef` | abstract: outline, every port on its side and layer, M1 to M8 obstructed, VDD and VSS pins on the M9 straps |
+| `hinge_slice.v`, `hinge_slice.pg.v` | routed netlist, and the same with supply pins for a top's LVS |
+| `hinge_slice_SS.spef`, `_TT`, `_FF` | sign-off's extraction |
+| `hinge_slice_SS.lib`, `hinge_slice_FF.lib` | timing models, each corner written in a session of its own, from constraints without driving cells |
+| `hinge_slice_func_*.sdc`, `hinge_slice_shift_*.sdc` | constraints for a top without sign-off's tools, port delays as numbers from the built tree, at SS, TT and FF |
+
+`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (within 0.6 ps in run 11, against a 3 ps bound), and reads each hand-off SDC alone with the netlist. `make views-check-bad` runs three of them on bad inputs, and all three find their fault. The integration datasheet is `doc/integration.rst`.
+
+Not run for the release: no top has placed the slice, so the keep-out at its outline, flat timing across a top and the top's grid are not measured. The SRAM macros have typical timing only, so every figure that rests on them is an estimate. The Liberty views hold only the late clock-to-output (open items).
 
 ## Building
 
@@ -47,6 +64,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 | `make picture` | `runs/layout.png` from the latest database |
 | `make views` | the hand-off views from the final database and sign-off's parasitics into `build/views` |
 | `make signoff` | the flow to GDS and its timing ECO, the whole sign-off run, the hand-off views with their checks, then the project's own checks, each also on its bad input |
+| `make eco-hold` | the last hold stage on the ECO's database, into the flow's `hold` variant; judged by `signoff run signoff/hinge_slice.toml -D variant=hold`; not part of `make signoff` yet |
 
 `make project-checks` runs the project's own checks on the final database: the four-state reset run, the scan shift simulation through all eight chains, the SLVT share, utilization, pin sides and macro orientation, the lane registers on their sites, and the lane placement rebuilt from a fresh netlist. `make project-checks-bad` runs each of them on a copy with a known fault, which it must find. The SDC sets no slew limit on clock paths, so there is no own clock-slew check; the sign-off command judges clock-pin slew.
 
@@ -66,10 +84,9 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- One `make signoff` from a clean checkout of the present commit has not run yet. Run 10 passed on run 9's placement, which a clean checkout reproduces byte for byte, but the views and project checks of run 10 had not finished.
-- Hold at FF is +4.5 ps in run 10, short of the +5 ps aimed at for flat timing at the chip top. The ECO's own hold view still differs from sign-off's by up to 22.6 ps on a few endpoints (1% lose more than 6.8 ps).
-- The ECO keeps the clock nets' wires, so clock arrivals no longer move after hold repair, but its detailed route now takes about 70 minutes against 40 when every net was routed again.
-- `make signoff` has not yet run as one command on a commit that has the hand-off views in it. `make views` and its checks were run on run 8's second-ECO database (all pass, each fails on its bad input). The Liberty views hold only the late clock-to-output, so a top's hold check on the output ports is optimistic by up to 72 ps at SS and 41 ps at FF.
-- Clock latency is about 330 ps at SS (run 9, sign-off's figure), because the gated and ungated branches are balanced to the latest one.
-- The SRAM clock pins see up to 84 ps of slew at SS (the even fading-state macro, its buffer 47 um away). Sign-off's 60 ps clock-pin limit covers the 7,976 register and latch clock pins; the SRAM clock pins are held only to the macros' Liberty limit of 227 ps by the electrical check.
+- Hold at FF is +4.5 ps in release 1.0, 0.5 ps short of the +5 ps aimed at for a chip top's flat timing. Three attempts are in the run record: placement estimates for every net in the ECO's second pass (run 10 and 11), estimates for the changed nets only (no effect in this OpenROAD), and a last hold stage on the routed database. The stage (`make eco-hold`) reached +10.5 ps in run 12 with SIGNOFF PASS, on run 11's own ECO database. It becomes part of `make signoff` once one clean `make signoff` with it has run, about 4 h 15 min at 8 threads (run 11's 3 h 2 min and the stage's 73 minutes).
+- The Liberty views hold only the late clock-to-output, so a top's hold check on the output ports is optimistic by up to 72 ps at SS and 41 ps at FF (measured on run 8's views). The hand-off SDC's minimum output delays count from the early arrival.
+- Clock latency is 333 ps at SS (run 11, sign-off's mean), because the gated and ungated branches are balanced to the latest one.
+- The SRAM clock pins see up to 84 ps of slew at SS (the even fading-state macro, its buffer 46.5 um away, run 11). Sign-off's 60 ps clock-pin limit covers the 7,976 register and latch clock pins; the SRAM clock pins are held only to the macros' Liberty limit of 227 ps by the electrical check.
+- The ECO's detailed route takes about 70 minutes with the clock wires kept, against 40 when every net was routed again.
 - Nine mutants survive; each is argued in the verification record.
