@@ -97,11 +97,17 @@ in ``fading_gen`` is taken in ``biquad_limit`` alone.
 3 Mutants
 =========
 
-Sign-off's mutant check on the RTL of this release catches 27 of 30 mutants
-over all modules and 14 of 20 in control logic. Each of the nine survivors
-was traced through the RTL with probes on internal signals over all runs.
-None changes behaviour that the specification defines at the ports, for the
-reasons below. No test can catch them, so they are listed here instead.
+Sign-off's mutant check in the release run (run 11's database, sign-off
+1.6d) catches 27 of 30 mutants over all modules and 15 of 20 in control
+logic. One control mutant (92) was set aside and drawn again, by sign-off's rule
+for mutants that change only a RAM's idle pins, unused reads, the order of
+words or scan mode. That draw leaves eight survivors: 4, 8 and
+14 over all modules, 95, 98, 99, 106 and 109 in control logic. Earlier draws
+also left the third ring data word, which this draw does not hold. Each
+survivor was traced through the RTL with probes on internal signals over
+all runs. None changes behaviour that the specification defines at the
+ports, for the reasons below. No test can catch them, so they are listed
+here instead.
 
 =========================================== ==================================================================
 Survivor                                    Reason it changes no port behaviour
@@ -113,7 +119,7 @@ tap's delay is 0                            and the delay-0 bypass reloads it be
 register reloads every cycle                15 or more at the specified clocks. At a 1.1 ns clk they would show.
 inverted clock of one fading pair           The register captures the same value half a cycle early, and the
 register's gate                             matrix is never read while a burst writes it.
-third ring data word loads on every word    Only root writes use bits 47:32, and an accepted root frame has
+third ring data word loads on every word    (earlier draws) Only root writes use bits 47:32, and an accepted root frame has
                                             exactly three data words, so the last word is the same.
 ``product_final`` resets to 1               The one extra load of the lane output register after reset is
                                             overwritten by the first window's final visits before use.
@@ -123,8 +129,8 @@ third ring data word loads on every word    Only root writes use bits 47:32, and
                                             first-visit clear overwrite what it selects.
 =========================================== ==================================================================
 
-Note that the control share (14 of 20) sits exactly on its bar, so an RTL
-change that moves the draw can fail it.
+Note that the control share (15 of 20, against a bar of 14) sits one
+mutant above its bar, so an RTL change that moves the draw can fail it.
 
 4 Not covered
 =============
@@ -142,7 +148,7 @@ The following is not shown by any test.
 Gate-level simulation of the final netlist, equivalence and crossings are
 sign-off's own checks, and the scan shift simulation through all eight
 chains is one of the project's checks on the final database. All four
-passed on the final databases of runs 7, 8 and 9 (see the run records).
+passed on the final databases of runs 7, 8, 9 and 11 (see the run records).
 
 The slice is hardened flat as one level, with no hardened block inside it,
 so there is no hierarchy to time flat. Sign-off times the one level on its

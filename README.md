@@ -89,4 +89,4 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 - Clock latency is 333 ps at SS (run 11, sign-off's mean), because the gated and ungated branches are balanced to the latest one.
 - The SRAM clock pins see up to 84 ps of slew at SS (the even fading-state macro, its buffer 46.5 um away, run 11). Sign-off's 60 ps clock-pin limit covers the 7,976 register and latch clock pins; the SRAM clock pins are held only to the macros' Liberty limit of 227 ps by the electrical check.
 - The ECO's detailed route takes about 70 minutes with the clock wires kept, against 40 when every net was routed again.
-- Nine mutants survive; each is argued in the verification record.
+- Eight mutants survive in the release run's draw (27 of 30 caught, 15 of 20 in control logic); each is argued in the verification record.
