@@ -19,7 +19,7 @@ judged its result.
 ================================================
 
 The whole ``make signoff`` took 3 h 2 min (182 min wall, 1,037 min of CPU),
-while runs 12 and the probes of section 3 shared the machine, and exited 0.
+while run 12 and the probes of section 3 shared the machine, and exited 0.
 Every database from synthesis to the ECO's result is byte-equal to run 10's
 (``exp_c``), which was made from run 9's placed database with the same flow
 scripts. Run 9's clock tree database differs, because its clock tree script
