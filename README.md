@@ -20,7 +20,7 @@ Run 11 is one `make signoff` from a clean checkout of d8fb884, with the RTL of 7
 | Port registers near the mean clock arrival | 5% of the period (47 ps) | 20.8 ps | 21.0 ps |
 | Electrical (slew, capacitance, fanout) | Liberty's limits | met | met |
 | Static IR drop | 3% per rail | VDD 2.20%, VSS 1.44% | VDD 2.20%, VSS 1.44% |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 DRC markers judged, 307,544 um | 0 router violations, 0 DRC markers judged, 307,630 um |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 DRC markers in the judged rules (the deck samples 49 of 242 windows), 307,544 um | 0 router violations, 0 DRC markers judged, 307,630 um |
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s (bench `workload`) | same RTL |
 | Latency, constant | at most 48 cycles | 38 cycles in every bench run | same RTL |
 | Size | about 50,000 cells | 49,687 cells at synthesis, TAPS = 8; 49,259 placed | 49,261 placed |
