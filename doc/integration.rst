@@ -317,6 +317,8 @@ View                                Corners and modes         Content
                                                               corner because ASAP7 has one set of rules
 ``hinge_slice_CORNER.lib``          SS, FF                    timing model, each corner written in a session that
                                                               loads that corner's libraries alone
+``hinge_slice_CORNER_min.lib``      SS, FF                    the same model with each output's clock-to-output
+                                                              from the early delays, for a top's hold analysis
 ``hinge_slice_MODE_CORNER.sdc``     func and shift at         constraints with every port delay as a number from the
                                     SS, TT, FF                clock source
 =================================== ========================= ======================================================
@@ -354,11 +356,15 @@ otherwise count the clock port's driver into every arc. Each view matches
 flat timing of the routed netlist with its extraction within 0.6 ps, port
 by port, in run 11.
 
-The Liberty views hold the late clock-to-output only. A top's hold check on
-the output ports therefore reads the late arrival where the early one
-applies, which is optimistic by the spread between them, up to 72 ps at SS
-and 41 ps at FF (run 8's views). The hand-off SDC's minimum output delays
-count from the early arrival and are not affected.
+``write_timing_model`` keeps one clock-to-output table an edge, from the
+late delays, so ``hinge_slice_CORNER.lib`` serves a top's setup analysis. In
+run 11 its output hold slack read up to 75.4 ps better than flat timing at
+SS and 42.1 ps at FF. ``hinge_slice_CORNER_min.lib`` takes each output's
+clock-to-output and transition tables from a second model written on the
+early delays alone, and keeps the input arcs of the corner's view. A top
+reads it as the minimum library of that corner (``read_liberty -min``). Its
+output hold slacks equal flat timing within 0.01 ps at SS and FF in run 11,
+and its input setup and hold arcs are those of the corner's view.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at every
 corner (specification, section 7), so every figure that rests on them is

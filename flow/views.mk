@@ -37,10 +37,11 @@ views_corner = $(lastword $(subst -, ,$*))
 
 VIEWS_SDC_STEPS     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-sdc-$(mode)-$(corner)))
 VIEWS_LIBERTY_STEPS = $(addprefix views-liberty-,$(VIEWS_LIBERTY_CORNERS))
+VIEWS_MIN_STEPS     = $(addprefix views-liberty-min-,$(VIEWS_LIBERTY_CORNERS))
 
-.PHONY: views views-inputs views-copy views-physical $(VIEWS_SDC_STEPS) $(VIEWS_LIBERTY_STEPS)
+.PHONY: views views-inputs views-copy views-physical $(VIEWS_SDC_STEPS) $(VIEWS_LIBERTY_STEPS) $(VIEWS_MIN_STEPS)
 
-views: views-inputs views-copy views-physical $(VIEWS_SDC_STEPS) $(VIEWS_LIBERTY_STEPS)
+views: views-inputs views-copy views-physical $(VIEWS_SDC_STEPS) $(VIEWS_LIBERTY_STEPS) $(VIEWS_MIN_STEPS)
 	@echo "views: every view written to $(VIEWS_DIR)"
 
 # ----------------------------------------------------------------------------
@@ -109,6 +110,19 @@ $(VIEWS_LIBERTY_STEPS): views-liberty-%: views-sdc-func-%
 	grep '^views:' $(VIEWS_WORK)/liberty_$*.log
 	rm -f $(VIEWS_WORK)/$*.sdf $(VIEWS_WORK)/$*.nominal.sdf
 
+# The view for a top's minimum analysis: the corner's view with each
+# output's clock-to-output from a second model on the early delays alone
+$(VIEWS_MIN_STEPS): views-liberty-min-%: views-liberty-%
+	VIEWS_EARLY=1 VIEWS_ODB=$(VIEWS_ODB) VIEWS_LIBS='$(views_libs_$*)' VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$*.spef \
+	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc VIEWS_EVALUATED=$(VIEWS_WORK)/func-$*.evaluated.sdc \
+	  VIEWS_SDF=$(VIEWS_WORK)/$*_early.sdf VIEWS_LIBERTY=$(VIEWS_WORK)/early_$*.lib VIEWS_LIBRARY=$(VIEWS_TOP)_$*_early \
+	  $(VIEWS_OPENROAD) scripts/views/timing_model.tcl > $(VIEWS_WORK)/liberty_min_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_WORK)/liberty_min_$*.log; exit 1; }
+	grep '^views:' $(VIEWS_WORK)/liberty_min_$*.log
+	python3 scripts/views/merge_early.py $(VIEWS_DIR)/$(VIEWS_TOP)_$*.lib $(VIEWS_WORK)/early_$*.lib \
+	  $(VIEWS_DIR)/$(VIEWS_TOP)_$*_min.lib $(VIEWS_TOP)_$*_min
+	rm -f $(VIEWS_WORK)/$*_early.sdf $(VIEWS_WORK)/$*_early.nominal.sdf
+
 # ============================================================================
 # Checks on the views
 # ============================================================================
@@ -116,11 +130,12 @@ VIEWS_CHECKS_WORK ?= $(VIEWS_WORK)/checks
 VIEWS_LEF_CHECKED ?= $(VIEWS_DIR)/$(VIEWS_TOP).lef
 
 VIEWS_LIBERTY_CHECKS = $(addprefix views-liberty-check-,$(VIEWS_LIBERTY_CORNERS))
+VIEWS_MIN_CHECKS     = $(addprefix views-liberty-min-check-,$(VIEWS_LIBERTY_CORNERS))
 VIEWS_SDC_CHECKS     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-sdc-check-$(mode)-$(corner)))
-VIEWS_CHECKS         = views-lef-check $(VIEWS_LIBERTY_CHECKS) $(VIEWS_SDC_CHECKS)
+VIEWS_CHECKS         = views-lef-check $(VIEWS_LIBERTY_CHECKS) $(VIEWS_MIN_CHECKS) $(VIEWS_SDC_CHECKS)
 
-.PHONY: views-check views-check-bad views-lef-check $(VIEWS_LIBERTY_CHECKS) $(VIEWS_SDC_CHECKS) \
-        views-lef-check-bad views-liberty-check-bad views-sdc-check-bad
+.PHONY: views-check views-check-bad views-lef-check $(VIEWS_LIBERTY_CHECKS) $(VIEWS_MIN_CHECKS) $(VIEWS_SDC_CHECKS) \
+        views-lef-check-bad views-liberty-check-bad views-liberty-min-check-bad views-sdc-check-bad
 
 views-check:
 	@failed=0; \
@@ -163,6 +178,24 @@ $(VIEWS_LIBERTY_CHECKS): views-liberty-check-%:
 	python3 scripts/checks/views_liberty.py $* $(VIEWS_CHECKS_WORK)/flat_$*.tsv $(VIEWS_CHECKS_WORK)/model_$*.tsv \
 	  $(VIEWS_CHECKS_WORK)/flat_$*.log $(VIEWS_CHECKS_WORK)/model_$*.log 2>&1 | tee $(VIEWS_CHECKS_WORK)/views_liberty_$*.log
 
+# The minimum view against the same flat timing: outputs on the early
+# clock-to-output, inputs on setup and hold as in the corner's view
+VIEWS_MIN_CHECKED ?= $(VIEWS_DIR)/$(VIEWS_TOP)_$*_min.lib
+
+$(VIEWS_MIN_CHECKS): views-liberty-min-check-%:
+	mkdir -p $(VIEWS_CHECKS_WORK)
+	rm -f $(VIEWS_CHECKS_WORK)/flat_min_$*.tsv $(VIEWS_CHECKS_WORK)/model_min_$*.tsv
+	python3 scripts/checks/model_wrapper.py $(VIEWS_DIR)/$(VIEWS_TOP).v $(VIEWS_TOP) $(VIEWS_CHECKS_WORK)/model_wrapper.v || true
+	CHECK_NAME=views_liberty_$*_min CHECK_LIBS='$(views_libs_$*)' CHECK_NETLIST=$(VIEWS_DIR)/$(VIEWS_TOP).v CHECK_TOP=$(VIEWS_TOP) \
+	  CHECK_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$*.spef CHECK_SDC=$(VIEWS_WORK)/model_$*.sdc CHECK_SLACKS=$(VIEWS_CHECKS_WORK)/flat_min_$*.tsv \
+	  $(VIEWS_STA) scripts/checks/port_slacks.tcl > $(VIEWS_CHECKS_WORK)/flat_min_$*.log 2>&1 || true
+	CHECK_NAME=views_liberty_$*_min CHECK_LIBS='$(VIEWS_MIN_CHECKED) $(views_macro_libs)' \
+	  CHECK_NETLIST=$(VIEWS_CHECKS_WORK)/model_wrapper.v CHECK_TOP=$(VIEWS_TOP)_model CHECK_UNDERATED=1 \
+	  CHECK_SDC=$(VIEWS_WORK)/model_$*.sdc CHECK_SLACKS=$(VIEWS_CHECKS_WORK)/model_min_$*.tsv \
+	  $(VIEWS_STA) scripts/checks/port_slacks.tcl > $(VIEWS_CHECKS_WORK)/model_min_$*.log 2>&1 || true
+	python3 scripts/checks/views_liberty.py $* $(VIEWS_CHECKS_WORK)/flat_min_$*.tsv $(VIEWS_CHECKS_WORK)/model_min_$*.tsv \
+	  $(VIEWS_CHECKS_WORK)/flat_min_$*.log $(VIEWS_CHECKS_WORK)/model_min_$*.log min 2>&1 | tee $(VIEWS_CHECKS_WORK)/views_liberty_$*_min.log
+
 # ----------------------------------------------------------------------------
 # Hand-off constraints read alone
 # ----------------------------------------------------------------------------
@@ -192,10 +225,10 @@ VIEWS_BAD = $(VIEWS_WORK)/bad
 
 views-check-bad:
 	@missed=0; \
-	for check in views-lef-check-bad views-liberty-check-bad views-sdc-check-bad; do \
+	for check in views-lef-check-bad views-liberty-check-bad views-liberty-min-check-bad views-sdc-check-bad; do \
 	  $(MAKE) --no-print-directory $$check || { missed=$$((missed + 1)); echo "$$check: the fault was not found"; }; \
 	done; \
-	echo "view checks on bad inputs: $$missed of 3 missed their fault"; \
+	echo "view checks on bad inputs: $$missed of 4 missed their fault"; \
 	test $$missed -eq 0
 
 # s_axis_tdata[0] moved from the west edge to the east edge
@@ -211,6 +244,13 @@ views-liberty-check-bad:
 	python3 tests/cases/views/shift_arc.py $(VIEWS_DIR)/$(VIEWS_TOP)_SS.lib $(VIEWS_BAD)/$(VIEWS_TOP)_SS.lib 's_axis_tdata[0]' setup_rising 10
 	! $(MAKE) --no-print-directory views-liberty-check-SS VIEWS_LIBERTY_CHECKED=$(VIEWS_BAD)/$(VIEWS_TOP)_SS.lib VIEWS_CHECKS_WORK=$(VIEWS_BAD)
 	grep -q '^FAIL views_liberty_SS_setup' $(VIEWS_BAD)/views_liberty_SS.log
+
+# The SS minimum view with the clock-to-output of m_axis_tdata[0] 10 ps later
+views-liberty-min-check-bad:
+	mkdir -p $(VIEWS_BAD)
+	python3 tests/cases/views/shift_arc.py $(VIEWS_DIR)/$(VIEWS_TOP)_SS_min.lib $(VIEWS_BAD)/$(VIEWS_TOP)_SS_min.lib 'm_axis_tdata[0]' rising_edge 10
+	! $(MAKE) --no-print-directory views-liberty-min-check-SS VIEWS_MIN_CHECKED=$(VIEWS_BAD)/$(VIEWS_TOP)_SS_min.lib VIEWS_CHECKS_WORK=$(VIEWS_BAD)
+	grep -q '^FAIL views_liberty_SS_min_clock_to_output' $(VIEWS_BAD)/views_liberty_SS_min.log
 
 # The functional SS constraints with one port name that matches nothing
 views-sdc-check-bad:

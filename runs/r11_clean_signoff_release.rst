@@ -209,3 +209,24 @@ fading-state macro (``u_fading_gen.u_state_even.u_macro/clk``), then
 67.7 ps on the roots macro. Sign-off's 60 ps clock-pin check covers the
 7,976 register and latch clock pins. The SRAM pins are held to the macros'
 Liberty limit by the electrical check, which passes.
+
+5 Minimum Liberty views
+=======================
+
+``write_timing_model`` keeps one clock-to-output table an edge, from the
+late delays. Run 11's views read output hold up to 75.4 ps better than flat
+timing at SS (``m_axis_tdata[3]`` fall) and 42.1 ps at FF, which the Liberty
+check printed and did not judge. ``make views`` now also writes
+``hinge_slice_SS_min.lib`` and ``hinge_slice_FF_min.lib``: a second model on
+the early delays alone (``derate_sdf.py`` with ``early``) gives each
+output's clock-to-output and transition tables (616 tables of 154 outputs),
+which ``scripts/views/merge_early.py`` puts into the corner's view in place
+of the late ones. The input arcs stay those of the corner's view.
+
+``make views views-check views-check-bad`` of the present scripts on run
+11's final database and sign-off's extraction wrote every view, the others
+byte-equal to those of run 11's ``make signoff``, and passed 50 checks. The
+minimum views' output hold matches flat timing with a worst gap of -0.00 ps
+at SS and +0.00 ps at FF (308 arcs each). On bad inputs, 0 of 4 checks
+missed their fault, the new one being the SS minimum view with the
+clock-to-output of ``m_axis_tdata[0]`` moved by 10 ps.

@@ -2,11 +2,13 @@
 # ============================================================================
 # views_liberty.py : Liberty view against flat timing, port by port
 # ============================================================================
+# Usage: views_liberty.py CORNER FLAT MODEL FLAT_LOG MODEL_LOG [min]
 # Both sessions time the same constraints, so the view's slack at a port
 # equals the flat slack where its arc is right. Inputs are judged on setup
-# and hold, outputs on the late clock-to-output. The view holds one
-# clock-to-output table an edge, the late one (write_timing_model keeps no
-# early one), so the output hold slacks are printed and not judged.
+# and hold. A view holds one clock-to-output table an edge: the corner's
+# view the late one (write_timing_model keeps no early one), judged on
+# output setup, and the minimum view (min) the early one, judged on output
+# hold. The other output slacks are printed and not judged.
 
 import csv
 import sys
@@ -18,6 +20,7 @@ JUDGED = {
     "hold": ("input", ("min_rise", "min_fall")),
     "clock_to_output": ("output", ("max_rise", "max_fall")),
 }
+JUDGED_MIN = dict(JUDGED, clock_to_output=("output", ("min_rise", "min_fall")))
 
 
 def cannot(corner, message):
@@ -45,10 +48,14 @@ def read(corner, path, log):
 
 
 def main():
-    if len(sys.argv) != 6:
-        print("FAIL views_liberty - cannot run: usage: views_liberty.py CORNER FLAT MODEL FLAT_LOG MODEL_LOG")
+    if len(sys.argv) not in (6, 7) or (len(sys.argv) == 7 and sys.argv[6] != "min"):
+        print("FAIL views_liberty - cannot run: usage: views_liberty.py CORNER FLAT MODEL FLAT_LOG MODEL_LOG [min]")
         return 1
-    corner, flat_path, model_path, flat_log, model_log = sys.argv[1:]
+    corner, flat_path, model_path, flat_log, model_log = sys.argv[1:6]
+    minimum = len(sys.argv) == 7
+    judged = JUDGED_MIN if minimum else JUDGED
+    if minimum:
+        corner = f"{corner}_min"
     flat = read(corner, flat_path, flat_log)
     model = read(corner, model_path, model_log)
     failed = 0
@@ -61,7 +68,7 @@ def main():
     else:
         print(f"PASS views_liberty_{corner}_ports {len(flat)} ports in both")
 
-    for name, (direction, keys) in JUDGED.items():
+    for name, (direction, keys) in judged.items():
         gaps = []
         faults = []
         for port, (kind, slacks) in sorted(flat.items()):
@@ -92,14 +99,16 @@ def main():
         else:
             print(f"PASS views_liberty_{corner}_{name} {figure}")
 
-    # Output hold, printed only
-    gaps = [(model[port][1][key] - slacks[key], port, key.split("_")[1])
+    # The output slacks of the other edge, printed only
+    other, which = (("max_rise", "max_fall"), "setup") if minimum else (("min_rise", "min_fall"), "hold")
+    gaps = [(abs(model[port][1][key] - slacks[key]), model[port][1][key] - slacks[key], port, key.split("_")[1])
             for port, (kind, slacks) in flat.items() if kind == "output" and port in model
-            for key in ("min_rise", "min_fall") if slacks[key] != float("inf")]
+            for key in other if slacks[key] != float("inf")]
     if gaps:
         worst = max(gaps)
-        print(f"NOTE views_liberty_{corner}_output_hold view slack over flat by up to {worst[0]:.2f} ps "
-              f"at {worst[1]} {worst[2]}, since the view's clock-to-output is the late one")
+        edge = "early" if minimum else "late"
+        print(f"NOTE views_liberty_{corner}_output_{which} view slack minus flat up to {worst[1]:+.2f} ps "
+              f"at {worst[2]} {worst[3]}, not judged, since this view's clock-to-output is the {edge} one")
     return 1 if failed else 0
 
 

@@ -42,9 +42,14 @@ def read_derates(path):
     return derates
 
 
-def scale(line, factors):
+def scale(line, factors, early_only):
+    # With early_only, both values are the early delay, so that a timing
+    # model written from them gives the early clock-to-output
     def scaled(match):
         low, high = match.groups()
+        if early_only:
+            value = f"{float(low if low is not None else high) * factors['early']:.6f}"
+            return f"({value}::{value})"
         low = "" if low is None else f"{float(low) * factors['early']:.6f}"
         high = "" if high is None else f"{float(high) * factors['late']:.6f}"
         return f"({low}::{high})"
@@ -52,9 +57,10 @@ def scale(line, factors):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: derate_sdf.py EVALUATED_SDC NOMINAL_SDF DERATED_SDF")
-    evaluated, nominal, derated = sys.argv[1:]
+    if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "early"):
+        fail("usage: derate_sdf.py EVALUATED_SDC NOMINAL_SDF DERATED_SDF [early]")
+    evaluated, nominal, derated = sys.argv[1:4]
+    early_only = len(sys.argv) == 5
     try:
         derates = read_derates(evaluated)
         lines = open(nominal).read().splitlines()
@@ -76,10 +82,10 @@ def main():
             if found:
                 celltype = found.group(1)
             if "(INTERCONNECT" in line:
-                line = scale(line, derates["net"])
+                line = scale(line, derates["net"], early_only)
                 counts["net"] += 1
             elif "(IOPATH" in line:
-                line = scale(line, derates.get(celltype, derates["cell"]))
+                line = scale(line, derates.get(celltype, derates["cell"]), early_only)
                 counts["cell"] += 1
             elif TRIPLE.search(line):
                 fail(f"unparsed delay line: {line.strip()}")
@@ -87,7 +93,8 @@ def main():
     if not counts["cell"] or not counts["net"]:
         fail(f"{nominal} holds no cell or wire delay")
     named = ", ".join(f"{kind} {factors['early']}/{factors['late']}" for kind, factors in sorted(derates.items()))
-    print(f"views: {counts['cell']} cell and {counts['net']} wire delays derated (early/late: {named})")
+    kind = "early delays in both values" if early_only else "early/late"
+    print(f"views: {counts['cell']} cell and {counts['net']} wire delays derated ({kind}: {named})")
 
 
 if __name__ == "__main__":

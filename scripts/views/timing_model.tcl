@@ -32,8 +32,11 @@ read_sdc $::env(VIEWS_MODEL_SDC)
 # annotated back, so that every arc of the view carries them.
 set nominal [file rootname $::env(VIEWS_SDF)].nominal.sdf
 write_sdf -no_timestamp -no_version -digits 6 $nominal
+# VIEWS_EARLY=1 writes the early delays into both values, for the view of
+# the early clock-to-output
+set early [expr {[info exists ::env(VIEWS_EARLY)] && $::env(VIEWS_EARLY) eq "1" ? "early" : ""}]
 exec python3 [file join [file dirname [info script]] derate_sdf.py] \
-  $::env(VIEWS_EVALUATED) $nominal $::env(VIEWS_SDF) >@ stdout 2>@ stderr
+  $::env(VIEWS_EVALUATED) $nominal $::env(VIEWS_SDF) {*}$early >@ stdout 2>@ stderr
 
 # The writer repeats the worst of a cell's conditional arcs as one without a
 # condition, which the reader cannot place. The conditional ones annotate.

@@ -6,7 +6,7 @@
 
 The picture shows the final database of run 11: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: signed off, release 1.0.** Run 11 is one `make signoff` from a clean checkout of commit d8fb884: SIGNOFF PASS, the hand-off views and all of the project's own checks pass, and each check fails on its bad input. The release run (`signoff run signoff/hinge_slice.toml --release`) on run 11's final database gave SIGNOFF PASS with 29 checks passed. `signoff/pending` is empty. The RTL is frozen at commit 7b6261e with the outline below. The present commit runs the same `make signoff` as d8fb884: since then only the documents and records changed and the `make eco-hold` target was added, which `make signoff` does not run. Hold at FF is +4.5 ps, short of the +5 ps aimed at for a chip top's flat timing; run 12, the last hold stage on run 11's ECO database, reached +10.5 ps with SIGNOFF PASS, but is not yet part of `make signoff` (open items).
+**Status: signed off, release 1.0.** Run 11 is one `make signoff` from a clean checkout of commit d8fb884: SIGNOFF PASS, the hand-off views and all of the project's own checks pass, and each check fails on its bad input. The release run (`signoff run signoff/hinge_slice.toml --release`) on run 11's final database gave SIGNOFF PASS with 29 checks passed. `signoff/pending` is empty. The RTL is frozen at commit 7b6261e with the outline below. The present commit runs the same flow and sign-off as d8fb884: since then the documents and records changed, the `make eco-hold` target was added, which `make signoff` does not run, and `make views` also writes minimum Liberty views, checked on run 11's database. Hold at FF is +4.5 ps, short of the +5 ps aimed at for a chip top's flat timing; run 12, the last hold stage on run 11's ECO database, reached +10.5 ps with SIGNOFF PASS, but is not yet part of `make signoff` (open items).
 
 ## Targets and results
 
@@ -43,12 +43,13 @@ Release 1.0 is run 11's final database, from commit d8fb884. `make views` builds
 | `hinge_slice.lef` | abstract: outline, every port on its side and layer, M1 to M8 obstructed, VDD and VSS pins on the M9 straps |
 | `hinge_slice.v`, `hinge_slice.pg.v` | routed netlist, and the same with supply pins for a top's LVS |
 | `hinge_slice_SS.spef`, `_TT`, `_FF` | sign-off's extraction |
-| `hinge_slice_SS.lib`, `hinge_slice_FF.lib` | timing models, each corner written in a session of its own, from constraints without driving cells |
+| `hinge_slice_SS.lib`, `hinge_slice_FF.lib` | timing models, each corner written in a session of its own, from constraints without driving cells; the clock-to-output is the late one |
+| `hinge_slice_SS_min.lib`, `hinge_slice_FF_min.lib` | the same models with the outputs' clock-to-output from the early delays, for a top's hold analysis |
 | `hinge_slice_func_*.sdc`, `hinge_slice_shift_*.sdc` | constraints for a top without sign-off's tools, port delays as numbers from the built tree, at SS, TT and FF |
 
-`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (within 0.6 ps in run 11, against a 3 ps bound), and reads each hand-off SDC alone with the netlist. `make views-check-bad` runs three of them on bad inputs, and all three find their fault. The integration datasheet is `doc/integration.rst`.
+`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (within 0.6 ps in run 11, against a 3 ps bound; the minimum views on output hold), and reads each hand-off SDC alone with the netlist. `make views-check-bad` runs four of them on bad inputs, and all four find their fault. Run 11's `make signoff` built and checked the views without the minimum ones, which came after it; `make views views-check views-check-bad` of the present commit on run 11's database then built all of them, with the others byte-equal to run 11's, and passed 50 checks, with 0 of 4 bad inputs missed. The integration datasheet is `doc/integration.rst`.
 
-Not run for the release: no top has placed the slice, so the keep-out at its outline, flat timing across a top and the top's grid are not measured. The SRAM macros have typical timing only, so every figure that rests on them is an estimate. The Liberty views hold only the late clock-to-output (open items).
+Not run for the release: no top has placed the slice, so the keep-out at its outline, flat timing across a top and the top's grid are not measured. The SRAM macros have typical timing only, so every figure that rests on them is an estimate.
 
 ## Building
 
@@ -85,7 +86,6 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 ## Open items
 
 - Hold at FF is +4.5 ps in release 1.0, 0.5 ps short of the +5 ps aimed at for a chip top's flat timing. Three attempts are in the run record: placement estimates for every net in the ECO's second pass (run 10 and 11), estimates for the changed nets only (no effect in this OpenROAD), and a last hold stage on the routed database. The stage (`make eco-hold`) reached +10.5 ps in run 12 with SIGNOFF PASS, on run 11's own ECO database. It becomes part of `make signoff` once one clean `make signoff` with it has run, about 4 h 15 min at 8 threads (run 11's 3 h 2 min and the stage's 73 minutes).
-- The Liberty views hold only the late clock-to-output, so a top's hold check on the output ports is optimistic by up to 72 ps at SS and 41 ps at FF (measured on run 8's views). The hand-off SDC's minimum output delays count from the early arrival.
 - Clock latency is 333 ps at SS (run 11, sign-off's mean), because the gated and ungated branches are balanced to the latest one.
 - The SRAM clock pins see up to 84 ps of slew at SS (the even fading-state macro, its buffer 46.5 um away, run 11). Sign-off's 60 ps clock-pin limit covers the 7,976 register and latch clock pins; the SRAM clock pins are held only to the macros' Liberty limit of 227 ps by the electrical check.
 - The ECO's detailed route takes about 70 minutes with the clock wires kept, against 40 when every net was routed again.
