@@ -85,7 +85,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- Hold at FF is +4.5 ps in release 1.0, 0.5 ps short of the +5 ps aimed at for a chip top's flat timing. Three attempts are in the run record: placement estimates for every net in the ECO's second pass (run 10 and 11), estimates for the changed nets only (no effect in this OpenROAD), and a last hold stage on the routed database. The stage (`make eco-hold`) reached +10.5 ps in run 12 with SIGNOFF PASS, on run 11's own ECO database. It becomes part of `make signoff` once one clean `make signoff` with it has run, about 4 h 15 min at 8 threads (run 11's 3 h 2 min and the stage's 73 minutes).
+- Hold at FF is +4.5 ps in release 1.0, 0.5 ps short of the +5 ps aimed at for a chip top's flat timing. Three attempts are in the run record: placement estimates for every net in the ECO's second pass (run 10 and 11), estimates for the changed nets only (no effect in this OpenROAD), and a last hold stage on the routed database. The stage (`make eco-hold`) reached +10.5 ps in run 12 with SIGNOFF PASS, on a database byte-equal to run 11's ECO result. It becomes part of `make signoff` once one clean `make signoff` with it has run, about 4 h 15 min at 8 threads (run 11's 3 h 2 min and the stage's 73 minutes).
 - Clock latency is 333 ps at SS (run 11, sign-off's mean), because the gated and ungated branches are balanced to the latest one.
 - The SRAM clock pins see up to 84 ps of slew at SS (the even fading-state macro, its buffer 46.5 um away, run 11). Sign-off's 60 ps clock-pin limit covers the 7,976 register and latch clock pins; the SRAM clock pins are held only to the macros' Liberty limit of 227 ps by the electrical check.
 - The ECO's detailed route takes about 70 minutes with the clock wires kept, against 40 when every net was routed again.
