@@ -185,6 +185,12 @@ nets again, against a measured 1% tail of 1.5 ps and a worst of 6.1 ps on
 an endpoint with 17.6 ps. Setup fell by 8.8 ps with the new routing of every
 data net and stays met.
 
+``make eco-hold-stage`` of the committed Makefile and script, run
+afterwards in run 11's own work folder, took 72 minutes and gave a final
+database byte-equal to run 12's (5ff2cb96101ab0425d17a1b8dc6fe818), with
+the same router violation counts in every pass (13,479, 1,293, 777, 9, 5, 5,
+0).
+
 The stage is committed as ``make eco-hold`` and is not part of
 ``make signoff``, because no ``make signoff`` from a clean checkout has run
 with it. The release database is therefore run 11's, at +4.5 ps.

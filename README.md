@@ -10,7 +10,7 @@ The picture shows the final database of run 11: delay-line macros at the west ed
 
 ## Targets and results
 
-Run 11 is one `make signoff` from a clean checkout of d8fb884, with the RTL of 7b6261e, at 8 threads, in 3 h 2 min. Its databases are byte-equal to run 10's from synthesis through the timing ECO. Run 12 is the last hold stage (`make eco-hold`'s script and settings) on a database byte-equal to run 11's ECO result, judged by a whole sign-off run. `runs/signoff.csv` holds sign-off's recorded figures of run 11.
+Run 11 is one `make signoff` from a clean checkout of d8fb884, with the RTL of 7b6261e, at 8 threads, in 3 h 2 min. Its databases are byte-equal to run 10's from synthesis through the timing ECO. Run 12 is the last hold stage (`make eco-hold`'s script and settings) on a database byte-equal to run 11's ECO result, judged by a whole sign-off run; `make eco-hold-stage` in run 11's own work folder then gave a database byte-equal to run 12's. `runs/signoff.csv` holds sign-off's recorded figures of run 11.
 
 | Target | Specification | Run 11 (release 1.0) | Run 12 (hold stage) |
 |---|---|---|---|
