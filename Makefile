@@ -96,10 +96,12 @@ eco-stage:
 # their pin. The clock nets keep their wires and every other net is routed
 # again. The margin is the +5 ps that a chip top's flat timing may take off
 # a block's internal hold, plus 3 ps for routing every data net again. An
-# endpoint with less setup slack than the room is left and listed. Not yet
-# part of make signoff: sign-off reads it with -D variant=hold.
+# endpoint with less setup slack than the room is left and listed. Its
+# database is the final one: sign-off, the views and the project checks read
+# it (variant "hold" in the sign-off configuration).
 HOLD_VARIANT          = hold
 HOLD_RESULTS          = $(FLOW_WORK)/results/asap7/hinge_slice/$(HOLD_VARIANT)
+FINAL_RESULTS         = $(HOLD_RESULTS)
 ECO_FINAL_HOLD_MARGIN ?= 8
 ECO_FINAL_SETUP_ROOM  ?= 60
 ECO_FINAL_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
@@ -175,10 +177,10 @@ signoff-function:
 early:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Every check on the final database after the ECO, then the hand-off views
-# from sign-off's parasitics with their checks, and the project's own checks,
-# which run whatever the verdict
-signoff: eco
+# Every check on the final database after the ECO and the last hold stage,
+# then the hand-off views from sign-off's parasitics with their checks, and
+# the project's own checks, which run whatever the verdict
+signoff: eco-hold
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \

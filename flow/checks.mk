@@ -5,7 +5,7 @@
 # FLOW_REPORTS, FLOW_CHECK_ENV, FLOW_CHECK) it uses.
 
 CHECKS_DIR   ?= build/checks
-CHECKS_ODB   ?= $(ECO_RESULTS)/6_final.odb
+CHECKS_ODB   ?= $(FINAL_RESULTS)/6_final.odb
 CHECKS_CORES ?= 2
 
 CHECKS_OPENROAD = openroad -no_splash -no_init -exit -threads $(CHECKS_CORES)

@@ -1,13 +1,13 @@
 # ============================================================================
 # views.mk : hand-off views of the final database and their checks
 # ============================================================================
-# Included by the Makefile, whose flow variables (ECO_RESULTS, flow_setting)
+# Included by the Makefile, whose flow variables (FINAL_RESULTS, flow_setting)
 # it uses.
 
 VIEWS_DIR      ?= build/views
 VIEWS_WORK     ?= $(VIEWS_DIR)_work
-VIEWS_ODB      ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_GDS      ?= $(ECO_RESULTS)/6_final.gds
+VIEWS_ODB      ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS      ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_SPEF_DIR ?= build/signoff/full/parasitics
 VIEWS_CORES    ?= 4
 

@@ -5,10 +5,10 @@ include = "signoff/hinge_slice.limits.toml"
 design  = "design.json"
 
 # The flow's work folder (make's FLOW_WORK) and the variant that gives the
-# final database, the routed one after its timing ECO
+# final database: the routed one after its timing ECO and the last hold stage
 [vars]
 flow    = "build/flow"
-variant = "eco"
+variant = "hold"
 
 [files]
 synth = "$flow/results/asap7/hinge_slice/base/1_2_yosys.v"
