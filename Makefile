@@ -210,8 +210,10 @@ ci:
 # ============================================================================
 # Layout picture
 # ============================================================================
-# runs/layout.png is generated from the latest database of the flow
-PICTURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/6_final.odb))
+# runs/layout.png is generated from the latest database of the flow: the
+# final one after the last hold stage once it exists
+PICTURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/6_final.odb \
+                                     $(FINAL_RESULTS)/6_final.odb))
 
 .PHONY: picture
 
