@@ -164,7 +164,7 @@ clean-flow:
 # ============================================================================
 SIGNOFF_CONFIG = signoff/hinge_slice.toml
 
-.PHONY: unit signoff-function early signoff ci
+.PHONY: unit signoff-function early signoff signoff-stage ci
 
 unit:
 	$(MAKE) --no-print-directory -C tests/unit all
@@ -181,6 +181,10 @@ early:
 # then the hand-off views from sign-off's parasitics with their checks, and
 # the project's own checks, which run whatever the verdict
 signoff: eco-hold
+	$(MAKE) --no-print-directory signoff-stage
+
+# The same on the final database as it stands
+signoff-stage:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \

@@ -74,11 +74,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Existing cells stay where they are, so only the new buffers move
+# Existing cells stay where they are, so only the new buffers move. Only
+# the cells locked here are released afterwards, since the macros and taps
+# come in LOCKED and must stay so.
 remove_fillers
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 
@@ -127,10 +131,8 @@ foreach name [lsort -unique $skipped] {
 }
 
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 
