@@ -18,29 +18,30 @@ edges. Its function and register map are given in the specification,
 *Hinge-MCE slice interface*. This datasheet gives what the top needs to
 place, supply, clock and time the slice.
 
-Figures are from run 11, which is one ``make signoff`` from a clean checkout
-of commit d8fb884, and from the release run of sign-off on its final
-database. Both gave SIGNOFF PASS, the release run with 29 checks passed.
-This is release 1.0 of the slice. The state of that database is summarized
-below.
+Figures are from run 13b, the last hold stage and sign-off of commit
+e32d198 on the ECO database of run 13, which is one ``make signoff`` from a
+clean checkout of commit c25be9c, and from the release run of sign-off on
+run 13b's final database. Both gave SIGNOFF PASS, the release run with 29
+checks passed. This is release 1.1 of the slice. The state of that database
+is summarized below.
 
 =============================== ====================================== =============================================
-Item                            Run 11                                 Note
+Item                            Run 13b                                Note
 =============================== ====================================== =============================================
-Setup WNS, SS, func             +40.3 ps                               limit 0
-Hold WNS, FF, func and shift    +4.5 ps                                at an SRAM data input, estimate (section 9)
-Port skew, clk, SS              20.8 ps                                limit 47.05 ps
+Setup WNS, SS, func             +31.5 ps                               limit 0
+Hold WNS, FF, func and shift    +10.5 ps                               at a scan hop
+Port skew, clk, SS              21.0 ps                                limit 47.05 ps
 Static drop, VDD / VSS          2.20% / 1.44%                          limit 3% (section 4)
 Power, TT, workload             78.9 mW                                estimate, see section 9
-Placed cells, cell area         49,259, 7,362 um2                      TAPS = 8
+Placed cells, cell area         49,261, 7,363 um2                      TAPS = 8
 =============================== ====================================== =============================================
 
-Hold inside the slice is +4.5 ps at FF, 0.5 ps short of the +5 ps that a
-top's flat timing may take off a block's internal hold. If the top times
-the slice flat, it should check the two coefficient macros' ``wdata_in[12]``
-pins of lanes 0 and 1 (+4.5 and +6.2 ps). A last hold stage has since
-raised the slice's hold to +10.5 ps on the same layout, but it is not part
-of this release (run record of runs 11 and 12).
+Hold inside the slice is +10.5 ps at FF, which covers the 4 to 6 ps that a
+top's flat timing may take off a block's internal hold. The last hold stage
+of ``make signoff`` put a delay buffer before each of the two coefficient
+macro pins that limited release 1.0 (``wdata_in[12]`` of lanes 0 and 1, at
++4.5 and +6.2 ps then). The worst endpoint is now the scan hop into
+``m_axis_tdata[97]``, in both modes.
 
 2 Ports
 =======
@@ -50,10 +51,10 @@ are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
 from the edge of its clock as it arrives, on average, at the slice's own
 registers (section 3). The positions are pin centres in the slice's own
 coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
-as placed in run 11, the same as in run 9. The pin placer chooses them in
+as placed in run 13b, the same as in runs 9 and 11. The pin placer chooses them in
 every run within the spans that ``flow/pins.tcl`` sets (west y 87.08 to
 108.81, east y 1.08 to 108.81, north x 102.68 to 216.54), so the release's
-LEF (run 11) is the reference. Buses keep bit order on the west and east
+LEF (run 13b) is the reference. Buses keep bit order on the west and east
 edges, bit 0 to the south, at a 0.096 um pitch. The ports are listed in the
 following table.
 
@@ -80,7 +81,7 @@ Port                Dir   Side   Layer  Position (um)         Clock      Delay m
 =================== ===== ====== ====== ===================== ========== ================= =======
 
 The signal pins are 0.084 um deep into the outline and 0.024 um wide. The
-ring pins are not in bit order. The scan pins are in bit order in run 11,
+ring pins are not in bit order. The scan pins are in bit order in run 13b,
 but the pin placer does not keep them so. The scan ports keep the same
 budgets in both modes, and the stream and ring ports keep their functional
 budgets in scan shift.
@@ -99,14 +100,14 @@ Both clock trees are built inside the slice from its pin. The insertion
 delay of each tree is the mean arrival at its register clock pins, measured
 from the slice's clock pin with ``BUFx4_ASAP7_75t_R`` driving it. Port skew
 is the largest distance of a register on a port path from that mean. The
-figures are sign-off's, from run 11. SRAM clock pins are not among the
+figures are sign-off's, from run 13b. SRAM clock pins are not among the
 register pins counted.
 
 ========== =========== ========= ============ ======== ============ ===========================
 Clock      Period      Reg pins  SS mean, ps  TT, ps   FF mean, ps  Port skew SS / FF, ps
 ========== =========== ========= ============ ======== ============ ===========================
-clk        941 ps      7,393     332.8        243.7    194.3        20.8 / 16.6 (256 registers)
-ring_clk   5 ns        583       111.4        81.5     65.0         5.2 / 4.0 (84 registers)
+clk        941 ps      7,393     332.8        243.7    194.3        21.0 / 16.8 (256 registers)
+ring_clk   5 ns        583       111.4        81.5     65.0         5.1 / 4.0 (84 registers)
 ========== =========== ========= ============ ======== ============ ===========================
 
 The port skew limits are 5% of the period, 47.05 ps on clk and 250 ps on
@@ -117,7 +118,7 @@ together, which reads higher. The port budgets count from the mean given
 here.
 
 Every port register of both clocks is within the limit. The worst on clk
-is ``g_lane[0].u_lane.input_data[14]``, 20.8 ps before the mean at SS.
+is ``g_lane[0].u_lane.input_data[14]``, 21.0 ps before the mean at SS.
 
 The port budgets of section 2 count from the mean arrival, so the top must
 balance its clock tree against the slice as a sink whose insertion delay is
@@ -173,13 +174,13 @@ chip-level budget. The table below gives that share for a chip-level
 budget of 3% per rail, the same figure as the slice's own limit.
 
 ====== ======================= ============================= =====================================
-Rail   Run 11                  Share of a 3% chip budget     Worst point (x, y um)
+Rail   Run 13b                 Share of a 3% chip budget     Worst point (x, y um)
 ====== ======================= ============================= =====================================
 VDD    2.20% (15.4 mV)         73%                           lane 2 coefficient macro (46.7, 15.0)
 VSS    1.44% (10.1 mV)         48%                           lane 3 coefficient macro (59.1, 15.0)
 ====== ======================= ============================= =====================================
 
-Run 11 was made on the committed grid, with the M5 straps at 5.4 um. Both
+Run 13b was made on the committed grid, with the M5 straps at 5.4 um. Both
 worst points lie inside coefficient macros, where the figure rests on the
 3 mW assumed for each macro. A 3% chip budget leaves the top 0.80%
 (5.6 mV) on VDD and 1.56% (10.9 mV) on VSS, so the chip budget still has to
@@ -254,10 +255,10 @@ discarded.
 
 The slice has eight chains, stitched after placement by
 ``flow/scan_stitch.tcl``. Every scan flop takes ``SI`` and every clock gate
-is open while ``scan_en`` is high. The chains of run 11, traced on its final
+is open while ``scan_en`` is high. The chains of run 13b, traced on its final
 database, are given below. A hop is a QN-to-SI connection, so a chain with
 an odd number of flops shifts out the complement of what was shifted in, as
-the scan shift simulation of run 11 shows.
+the scan shift simulation of run 13b shows.
 
 ======= ======= ======================================================= ==========
 Chain   Flops   Content                                                 Output
@@ -272,9 +273,9 @@ ring_clk. The lockup latch (``scan_lockup_0``, ``DLLx1_ASAP7_75t_L`` clocked
 by ring_clk) holds the data for half a shift period where the chain passes
 to clk flops. No chain ends on a synchronizer's first stage. Shift runs at
 100 MHz on both clocks from one tester clock, with setup at +853.3 ps at SS.
-Hold at FF is met in run 11. The worst scan hop has +10.0 ps (into
+Hold at FF is met in run 13b. The worst scan hop has +10.5 ps (into
 ``m_axis_tdata[97]``), and the hop from the lockup latch has +4,882 ps in
-shift.
+shift (``scripts/runs/release_paths.tcl``).
 
 8 Ring
 ======
@@ -300,7 +301,8 @@ cycles.
 9 Hand-off views
 ================
 
-``make views`` writes the views of the final database after the ECO into
+``make views`` writes the views of the final database after the ECO and the
+last hold stage into
 ``build/views``, once sign-off has extracted its parasitics. They are
 listed below.
 
@@ -328,33 +330,33 @@ plus or minus the clock arrival at its reference register, the register
 nearest the mean of the late arrivals, at that corner. A maximum input
 delay is the budget plus the late arrival, a minimum the early arrival. A
 maximum output delay is the budget less the late arrival, a minimum the
-early arrival negated. The functional constraints of run 11's views, in ps,
-are given below.
+early arrival negated. The functional constraints of run 13b's views, in ps,
+are given below, as ``scripts/runs/sdc_table.py`` prints them.
 
 =============================== ===================== ===================== =====================
 Item                            SS max / min          TT max / min          FF max / min
 =============================== ===================== ===================== =====================
-clk reference, late / early     356.7 / 308.9         261.3 / 226.2         207.9 / 180.8
-ring_clk reference, late/early  120.7 / 102.1         87.9 / 75.1           70.0 / 60.0
-``s_axis_*`` input              736.7 / 308.9         641.3 / 226.2         587.9 / 180.8
-``m_axis_*`` output             113.3 / -308.9        208.7 / -226.2        262.1 / -180.8
-``ring_in_*`` input             2,370.7 / 102.1       2,337.9 / 75.1        2,320.0 / 60.0
-``ring_out_*`` output           2,129.3 / -102.1      2,162.1 / -75.1       2,180.0 / -60.0
-``scan_in[0]`` input            420.7 / 102.1         387.9 / 75.1          370.0 / 60.0
-``scan_in[7:1]`` input          656.7 / 308.9         561.3 / 226.2         507.9 / 180.8
-``scan_out`` output             -56.7 / -308.9        38.7 / -226.2         92.1 / -180.8
+clk reference, late / early     356.2 / 309.4         261.6 / 225.9         208.2 / 180.4
+ring_clk reference, late/early  120.8 / 102.1         88.1 / 75.0           69.9 / 60.1
+``s_axis_*`` input              736.2 / 309.4         641.6 / 225.9         588.2 / 180.4
+``m_axis_*`` output             113.8 / -309.4        208.4 / -225.9        261.8 / -180.4
+``ring_in_*`` input             2,370.8 / 102.1       2,338.1 / 75.0        2,319.9 / 60.1
+``ring_out_*`` output           2,129.2 / -102.1      2,161.9 / -75.0       2,180.1 / -60.1
+``scan_in[0]`` input            420.8 / 102.1         388.1 / 75.0          369.9 / 60.1
+``scan_in[7:1]`` input          656.2 / 309.4         561.6 / 225.9         508.2 / 180.4
+``scan_out`` output             -56.2 / -309.4        38.4 / -225.9         91.8 / -180.4
 =============================== ===================== ===================== =====================
 
 The clk reference registers are
-``u_corr_unit.g_column[1].g_row[2].entry_value[35]`` (SS),
-``g_lane[2].u_lane.tap_register_0[58]`` (TT) and
-``u_fading_gen.g_pair[4].pair_register[44]`` (FF). The shift-mode files
+``g_lane[0].u_lane.input_data[61]`` (SS),
+``u_fading_gen.coefficients[56]`` (TT) and
+``g_lane[1].u_lane.acc_re[3][1]`` (FF). The shift-mode files
 take their own reference register, and differ from these by at most
-4.4 ps. A Liberty view is written from a copy of the functional
+4.1 ps. A Liberty view is written from a copy of the functional
 constraints without driving cells, because the timing model would
 otherwise count the clock port's driver into every arc. Each view matches
 flat timing of the routed netlist with its extraction within 0.6 ps, port
-by port, in run 11.
+by port, in run 13b.
 
 ``write_timing_model`` keeps one clock-to-output table an edge, from the
 late delays, so ``hinge_slice_CORNER.lib`` serves a top's setup analysis. In
@@ -363,16 +365,17 @@ SS and 42.1 ps at FF. ``hinge_slice_CORNER_min.lib`` takes each output's
 clock-to-output and transition tables from a second model written on the
 early delays alone, and keeps the input arcs of the corner's view. A top
 reads it as the minimum library of that corner (``read_liberty -min``). Its
-output hold slacks equal flat timing within 0.01 ps at SS and FF in run 11,
+output hold slacks equal flat timing within 0.01 ps at SS and FF in run 13b,
 and its input setup and hold arcs are those of the corner's view.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at every
 corner (specification, section 7), so every figure that rests on them is
 an estimate. These are the setup slack at SS of paths from the macros (at
-worst +43.9 ps in run 11, from the read data of the even fading-state
-macro), the worst hold slack at FF (+4.5 ps, at ``wdata_in[12]`` of lane
-0's coefficient macro), the macros' 65.4 mW of the 78.9 mW, and the static drop of
-section 4, which assumes 3 mW for each macro. The port arcs of the Liberty
+worst +44.3 ps in run 13b, from the read data of the even fading-state
+macro), the hold slack at FF of paths into them (at worst +12.6 ps, at an
+address pin of the even delay-line macro), the macros' 65.4 mW of the
+78.9 mW, and the static drop of section 4, which assumes 3 mW for each
+macro. The port arcs of the Liberty
 views start or end at registers and pass no macro.
 
 10 Lane placement script
@@ -386,7 +389,7 @@ columns of 30 bits, bit 0 to the south, in flow order from west to east at
 the same x in every lane. The columns start at 40% of the lane width, at a
 2.16 um pitch with a 4.32 um gap after the multiplier output, each centred
 on its lane's stripe and clear of the tap cells. The registers get FIXED
-status, so the tools place the remaining logic around them. In run 11 it
+status, so the tools place the remaining logic around them. In run 13b it
 fixed 1,568 registers in 14 columns of 4 lanes (112 bits are absent from
 the netlist because synthesis removes them).
 
@@ -402,5 +405,5 @@ lacks one of the registers. It writes the list of placed registers to
 again in a scratch work folder and compares the two lists line by line.
 ``make lane-sites`` checks that every listed register is still on its site
 and FIXED in the final database, after clock tree synthesis and routing.
-Both passed in run 11 (1,568 registers on the same sites, and all 1,568 on
+Both passed in run 13b (1,568 registers on the same sites, and all 1,568 on
 their sites in the final database).

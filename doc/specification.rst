@@ -539,6 +539,36 @@ vector 0 return zero, the lanes use zero coefficients until a bank has been
 written, and the fading generator clears its records. The roots memory is
 not cleared by either reset.
 
+6.5 Hold margins
+----------------
+
+Hold is met at FF with 5 ps to spare, because a chip top that times the
+slice flat reads a block's internal hold 4 to 6 ps worse than the block does
+alone. It is repaired in the four steps below. Each margin is what the step
+aims above zero hold slack in its own timing view.
+
+==================================== ======== ==================================================
+Step                                 Margin   Reason for the margin
+==================================== ======== ==================================================
+clock tree step and global route     5 ps     A scan hop has about 15 ps of hold at FF before
+                                              skew. A larger margin sends every hop to repair,
+                                              which then runs out of buffers.
+ECO, extracted wires                 13 ps    The ECO routes every data net again, and its view
+                                              keeps the old wires of the nets that it changes.
+ECO, placement estimates             8 ps     Sees the changed nets as they are, on estimates.
+last hold stage                      8 ps     The 5 ps for a top, and 3 ps for routing every
+                                              data net again. In run 12 sign-off read 1% of
+                                              endpoints more than 1.5 ps worse than the stage,
+                                              the worst by 6.1 ps on an endpoint at 17.6 ps.
+==================================== ======== ==================================================
+
+The last hold stage works on the routed and extracted database. It puts a
+``BUFx2_ASAP7_75t_R`` beside each endpoint pin under its margin that has more
+than 60 ps of setup slack, keeps the clock wires and routes every other net
+again. In runs 13 and 13b it buffered the two coefficient macro pins that
+were under 8 ps, and sign-off read +10.5 ps at FF in both modes, at a scan
+hop.
+
 7 Memories
 ==========
 

@@ -38,4 +38,6 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 10   7b6261e                ECO s-o      +40.3    0.00      +4.5      0          0      7,362      r09
 11   7b6261e                ECO s-o      +40.3    0.00      +4.5      0          0      7,362      r11
 12   7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r11
+13   7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r13
+13b  7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r13
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
