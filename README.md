@@ -6,7 +6,7 @@
 
 The picture shows the final database of run 13b: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: signed off, release 1.1.** Run 13 is one `make signoff` from a clean checkout of commit c25be9c, the first with the last hold stage in it. It gave SIGNOFF PASS and the hand-off views passed their checks, but one of the project's checks failed: the hold stage had left the nine macros and the tap cells unlocked. Commit e32d198 fixes that. Run 13b is `make eco-hold-stage` and `make signoff-stage` of e32d198 on run 13's ECO database: SIGNOFF PASS, the views and all of the project's own checks pass, and each check fails on its bad input. The release run (`signoff run signoff/hinge_slice.toml --release`) on run 13b's final database gave SIGNOFF PASS with 29 checks passed. `signoff/pending` is empty. The RTL is frozen at commit 7b6261e with the outline below. No `make signoff` of e32d198 from a clean checkout has run yet (about 3 h 35 min at 8 threads). Up to the timing ECO its flow is that of c25be9c, whose databases were byte-equal in runs 10, 11 and 13. Since e32d198 only the documents and run records have changed.
+**Status: signed off, release 1.1.** Run 13 is one `make signoff` from a clean checkout of commit c25be9c, the first with the last hold stage in it. It gave SIGNOFF PASS and the hand-off views passed their checks, but one of the project's checks failed: the hold stage had left the nine macros and the tap cells unlocked. Commit e32d198 fixes that. Run 13b is `make eco-hold-stage` and `make signoff-stage` of e32d198 on run 13's ECO database: SIGNOFF PASS, the views and all of the project's own checks pass, and each check fails on its bad input. The release run (`signoff run signoff/hinge_slice.toml --release`) on run 13b's final database gave SIGNOFF PASS with 29 checks passed. `signoff/pending` is empty. The RTL is frozen at commit 7b6261e with the outline below. No `make signoff` of e32d198 from a clean checkout has run yet (about 3 h 35 min at 8 threads). Up to the timing ECO its flow is that of c25be9c, whose databases were byte-equal in runs 10, 11 and 13. Since e32d198 only the documents, the run records and two measurement scripts in `scripts/runs/` have changed.
 
 ## Targets and results
 
