@@ -68,6 +68,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 | `make views` | the hand-off views from the final database and sign-off's parasitics into `build/views` |
 | `make signoff` | the flow to GDS, its timing ECO and the last hold stage, the whole sign-off run, the hand-off views with their checks, then the project's own checks, each also on its bad input |
 | `make eco`, `make eco-hold` | the flow up to the timing ECO, or up to the last hold stage, whose database is the final one |
+| `make signoff-stage` | the part of `make signoff` after the flow, on the final database as it stands |
 
 `make project-checks` runs the project's own checks on the final database: the four-state reset run, the scan shift simulation through all eight chains, the SLVT share, utilization, pin sides and macro orientation, the lane registers on their sites, and the lane placement rebuilt from a fresh netlist. `make project-checks-bad` runs each of them on a copy with a known fault, which it must find. The SDC sets no slew limit on clock paths, so there is no own clock-slew check; the sign-off command judges clock-pin slew.
 
