@@ -39,7 +39,7 @@ R6      medium   A synchronous reset never reaches registers     The clock gate'
 R7      medium   A clock gate on a port register moves its       Port registers ungated, with load-enable muxes.  Sign-off clocks check, port skew at SS: 26.7 ps
                  clock arrival away from the mean.                                                                in run 8, 58.7 ps in run 9 (one register behind a
                                                                                                                   far-register buffer, since fed beside its leaf),
-                                                                                                                  20.8 ps in run 11, 21.0 ps in run 13b
+                                                                                                                  20.8 ps in run 11, 21.0 ps in runs 13b and 14
 R8      low      The fading records are zero after reset, so     The first pass waits for the clear; the start-up ``workload`` crosses into the second segment
                  the first nonzero coefficients come about       is stated and the bench sizes its runs for it.   with both endpoints nonzero
                  1,152 vectors in.

@@ -18,15 +18,17 @@ edges. Its function and register map are given in the specification,
 *Hinge-MCE slice interface*. This datasheet gives what the top needs to
 place, supply, clock and time the slice.
 
-Figures are from run 13b, the last hold stage and sign-off of commit
-e32d198 on the ECO database of run 13, which is one ``make signoff`` from a
-clean checkout of commit c25be9c, and from the release run of sign-off on
-run 13b's final database. Both gave SIGNOFF PASS, the release run with 29
-checks passed. This is release 1.1 of the slice. The state of that database
-is summarized below.
+Figures are from run 14, one ``make signoff`` from a clean checkout of
+commit d31f19f, and from the release run of sign-off on run 14's final
+database. Both gave SIGNOFF PASS, the release run with 29 checks passed.
+Run 14's final database is byte-equal to that of run 13b (the record of run
+14 gives the MD5 sums), on which the scan chains below were traced. Every
+other figure named run 14 was read from run 14's own reports and logs or
+measured again on its database. This is release 1.1 of the slice. The state
+of that database is summarized below.
 
 =============================== ====================================== =============================================
-Item                            Run 13b                                Note
+Item                            Run 14                                 Note
 =============================== ====================================== =============================================
 Setup WNS, SS, func             +31.5 ps                               limit 0
 Hold WNS, FF, func and shift    +10.5 ps                               at a scan hop
@@ -51,10 +53,10 @@ are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
 from the edge of its clock as it arrives, on average, at the slice's own
 registers (section 3). The positions are pin centres in the slice's own
 coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
-as placed in run 13b, the same as in runs 9 and 11. The pin placer chooses them in
+as placed in run 14, the same as in runs 9, 11 and 13b. The pin placer chooses them in
 every run within the spans that ``flow/pins.tcl`` sets (west y 87.08 to
 108.81, east y 1.08 to 108.81, north x 102.68 to 216.54), so the release's
-LEF (run 13b) is the reference. Buses keep bit order on the west and east
+LEF (run 14) is the reference. Buses keep bit order on the west and east
 edges, bit 0 to the south, at a 0.096 um pitch. The ports are listed in the
 following table.
 
@@ -81,7 +83,7 @@ Port                Dir   Side   Layer  Position (um)         Clock      Delay m
 =================== ===== ====== ====== ===================== ========== ================= =======
 
 The signal pins are 0.084 um deep into the outline and 0.024 um wide. The
-ring pins are not in bit order. The scan pins are in bit order in run 13b,
+ring pins are not in bit order. The scan pins are in bit order in run 14,
 but the pin placer does not keep them so. The scan ports keep the same
 budgets in both modes, and the stream and ring ports keep their functional
 budgets in scan shift.
@@ -100,7 +102,7 @@ Both clock trees are built inside the slice from its pin. The insertion
 delay of each tree is the mean arrival at its register clock pins, measured
 from the slice's clock pin with ``BUFx4_ASAP7_75t_R`` driving it. Port skew
 is the largest distance of a register on a port path from that mean. The
-figures are sign-off's, from run 13b. SRAM clock pins are not among the
+figures are sign-off's, from run 14. SRAM clock pins are not among the
 register pins counted.
 
 ========== =========== ========= ============ ======== ============ ===========================
@@ -174,13 +176,13 @@ chip-level budget. The table below gives that share for a chip-level
 budget of 3% per rail, the same figure as the slice's own limit.
 
 ====== ======================= ============================= =====================================
-Rail   Run 13b                 Share of a 3% chip budget     Worst point (x, y um)
+Rail   Run 14                  Share of a 3% chip budget     Worst point (x, y um)
 ====== ======================= ============================= =====================================
 VDD    2.20% (15.4 mV)         73%                           lane 2 coefficient macro (46.7, 15.0)
 VSS    1.44% (10.1 mV)         48%                           lane 3 coefficient macro (59.1, 15.0)
 ====== ======================= ============================= =====================================
 
-Run 13b was made on the committed grid, with the M5 straps at 5.4 um. Both
+Run 14 was made on the committed grid, with the M5 straps at 5.4 um. Both
 worst points lie inside coefficient macros, where the figure rests on the
 3 mW assumed for each macro. A 3% chip budget leaves the top 0.80%
 (5.6 mV) on VDD and 1.56% (10.9 mV) on VSS, so the chip budget still has to
@@ -255,10 +257,10 @@ discarded.
 
 The slice has eight chains, stitched after placement by
 ``flow/scan_stitch.tcl``. Every scan flop takes ``SI`` and every clock gate
-is open while ``scan_en`` is high. The chains of run 13b, traced on its final
-database, are given below. A hop is a QN-to-SI connection, so a chain with
-an odd number of flops shifts out the complement of what was shifted in, as
-the scan shift simulation of run 13b shows.
+is open while ``scan_en`` is high. The chains, traced on run 13b's final
+database, which run 14's equals, are given below. A hop is a QN-to-SI
+connection, so a chain with an odd number of flops shifts out the complement
+of what was shifted in, as the scan shift simulation of run 14 shows.
 
 ======= ======= ======================================================= ==========
 Chain   Flops   Content                                                 Output
@@ -273,7 +275,7 @@ ring_clk. The lockup latch (``scan_lockup_0``, ``DLLx1_ASAP7_75t_L`` clocked
 by ring_clk) holds the data for half a shift period where the chain passes
 to clk flops. No chain ends on a synchronizer's first stage. Shift runs at
 100 MHz on both clocks from one tester clock, with setup at +853.3 ps at SS.
-Hold at FF is met in run 13b. The worst scan hop has +10.5 ps (into
+Hold at FF is met in run 14. The worst scan hop has +10.5 ps (into
 ``m_axis_tdata[97]``), and the hop from the lockup latch has +4,882 ps in
 shift (``scripts/runs/release_paths.tcl``).
 
@@ -330,7 +332,7 @@ plus or minus the clock arrival at its reference register, the register
 nearest the mean of the late arrivals, at that corner. A maximum input
 delay is the budget plus the late arrival, a minimum the early arrival. A
 maximum output delay is the budget less the late arrival, a minimum the
-early arrival negated. The functional constraints of run 13b's views, in ps,
+early arrival negated. The functional constraints of run 14's views, in ps,
 are given below, as ``scripts/runs/sdc_table.py`` prints them.
 
 =============================== ===================== ===================== =====================
@@ -356,7 +358,7 @@ take their own reference register, and differ from these by at most
 constraints without driving cells, because the timing model would
 otherwise count the clock port's driver into every arc. Each view matches
 flat timing of the routed netlist with its extraction within 0.6 ps, port
-by port, in run 13b.
+by port, in run 14.
 
 ``write_timing_model`` keeps one clock-to-output table an edge, from the
 late delays, so ``hinge_slice_CORNER.lib`` serves a top's setup analysis. In
@@ -365,13 +367,13 @@ SS and 42.1 ps at FF. ``hinge_slice_CORNER_min.lib`` takes each output's
 clock-to-output and transition tables from a second model written on the
 early delays alone, and keeps the input arcs of the corner's view. A top
 reads it as the minimum library of that corner (``read_liberty -min``). Its
-output hold slacks equal flat timing within 0.01 ps at SS and FF in run 13b,
+output hold slacks equal flat timing within 0.01 ps at SS and FF in run 14,
 and its input setup and hold arcs are those of the corner's view.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at every
 corner (specification, section 7), so every figure that rests on them is
 an estimate. These are the setup slack at SS of paths from the macros (at
-worst +44.3 ps in run 13b, from the read data of the even fading-state
+worst +44.3 ps in run 14, from the read data of the even fading-state
 macro), the hold slack at FF of paths into them (at worst +12.6 ps, at an
 address pin of the even delay-line macro), the macros' 65.4 mW of the
 78.9 mW, and the static drop of section 4, which assumes 3 mW for each
@@ -389,7 +391,7 @@ columns of 30 bits, bit 0 to the south, in flow order from west to east at
 the same x in every lane. The columns start at 40% of the lane width, at a
 2.16 um pitch with a 4.32 um gap after the multiplier output, each centred
 on its lane's stripe and clear of the tap cells. The registers get FIXED
-status, so the tools place the remaining logic around them. In run 13b it
+status, so the tools place the remaining logic around them. In run 14 it
 fixed 1,568 registers in 14 columns of 4 lanes (112 bits are absent from
 the netlist because synthesis removes them).
 
@@ -405,5 +407,5 @@ lacks one of the registers. It writes the list of placed registers to
 again in a scratch work folder and compares the two lists line by line.
 ``make lane-sites`` checks that every listed register is still on its site
 and FIXED in the final database, after clock tree synthesis and routing.
-Both passed in run 13b (1,568 registers on the same sites, and all 1,568 on
+Both passed in run 14 (1,568 registers on the same sites, and all 1,568 on
 their sites in the final database).

@@ -565,7 +565,7 @@ last hold stage                      8 ps     The 5 ps for a top, and 3 ps for r
 The last hold stage works on the routed and extracted database. It puts a
 ``BUFx2_ASAP7_75t_R`` beside each endpoint pin under its margin that has more
 than 60 ps of setup slack, keeps the clock wires and routes every other net
-again. In runs 13 and 13b it buffered the two coefficient macro pins that
+again. In runs 13, 13b and 14 it buffered the two coefficient macro pins that
 were under 8 ps, and sign-off read +10.5 ps at FF in both modes, at a scan
 hop.
 

@@ -97,8 +97,8 @@ in ``fading_gen`` is taken in ``biquad_limit`` alone.
 3 Mutants
 =========
 
-Sign-off's mutant check in the release runs (run 11's and run 13b's
-databases, sign-off 1.6d, the same draw in both) catches 27 of 30 mutants
+Sign-off's mutant check in the release runs (run 11's, run 13b's and run
+14's databases, sign-off 1.6d, the same draw in all three) catches 27 of 30 mutants
 over all modules and 15 of 20 in control logic. One control mutant (92) was set aside and drawn again, by sign-off's rule
 for mutants that change only a RAM's idle pins, unused reads, the order of
 words or scan mode. That draw leaves eight survivors: 4, 8 and
@@ -148,8 +148,8 @@ The following is not shown by any test.
 Gate-level simulation of the final netlist, equivalence and crossings are
 sign-off's own checks, and the scan shift simulation through all eight
 chains is one of the project's checks on the final database. All four
-passed on the final databases of runs 7, 8, 9, 11 and 13b (see the run
-records).
+passed on the final databases of runs 7, 8, 9, 11, 13b and 14 (see the
+run records).
 
 The slice is hardened flat as one level, with no hardened block inside it,
 so there is no hierarchy to time flat. Sign-off times the one level on its

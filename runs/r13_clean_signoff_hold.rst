@@ -195,9 +195,10 @@ die's 242 windows, as sign-off samples them. The mutant draw is release
 4 Not run or left open
 ======================
 
-* No ``make signoff`` of e32d198 from a clean checkout has run. Up to the
-  ECO its flow is c25be9c's, and only the hold stage's placement status
-  changed after it.
+* No ``make signoff`` of e32d198 from a clean checkout had run by the end
+  of this record. Up to the ECO its flow is c25be9c's, and only the hold
+  stage's placement status changed after it. Run 14 (its own record) is
+  that run, of commit d31f19f.
 * The slice has not been placed in a top, so hold under a top's flat timing
   is not measured. The 5.5 ps left above the +5 ps aim is the margin for it.
 * The hold stage keeps the clock wires but reroutes every data net, so

@@ -40,4 +40,5 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 12   7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r11
 13   7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r13
 13b  7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r13
+14   7b6261e                hold s-o     +31.5    0.00      +10.5     0          0      7,363      r14
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============

@@ -3,8 +3,11 @@
 # ============================================================================
 # Environment: PATHS_ODB, PATHS_SPEF, PATHS_SDC, PATHS_LIBS (a file that
 # lists one corner's Liberty files) and PATHS_SET, which is lockup (for the
-# shift mode) or sram (for the functional mode). Fails if the lockup latch,
-# an SRAM or a timed path is missing.
+# shift mode) or sram (for the functional mode). PATHS_SDC is the views'
+# evaluated SDC of that mode and corner (build/views_work/MODE-CORNER.evaluated.sdc,
+# in ps); sign-off's effective.sdc is in ns and gives meaningless slacks
+# without an error. Fails if the lockup latch, an SRAM or a timed path is
+# missing.
 
 foreach lib [split [string trim [read [open $::env(PATHS_LIBS)]]]] {
   read_liberty $lib

@@ -4,15 +4,15 @@
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the final database of run 13b: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
+The picture shows the final database of run 14: delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: signed off, release 1.1.** Run 13 is one `make signoff` from a clean checkout of commit c25be9c, the first with the last hold stage in it. It gave SIGNOFF PASS and the hand-off views passed their checks, but one of the project's checks failed: the hold stage had left the nine macros and the tap cells unlocked. Commit e32d198 fixes that. Run 13b is `make eco-hold-stage` and `make signoff-stage` of e32d198 on run 13's ECO database: SIGNOFF PASS, the views and all of the project's own checks pass, and each check fails on its bad input. The release run (`signoff run signoff/hinge_slice.toml --release`) on run 13b's final database gave SIGNOFF PASS with 29 checks passed. `signoff/pending` is empty. The RTL is frozen at commit 7b6261e with the outline below. No `make signoff` of e32d198 from a clean checkout has run yet (about 3 h 35 min at 8 threads). Up to the timing ECO its flow is that of c25be9c, whose databases were byte-equal in runs 10, 11 and 13. Since e32d198 only the documents, the run records and two measurement scripts in `scripts/runs/` have changed.
+**Status: signed off, release 1.1.** Run 14 is one `make signoff` from a clean checkout of commit d31f19f, at 8 threads with an empty home folder, in 3 h 45 min. It gave SIGNOFF PASS, the hand-off views passed their 50 checks, all six of the project's own checks passed, and each view check and project check failed on its bad input. The release run (`signoff run signoff/hinge_slice.toml --release`) on run 14's final database gave SIGNOFF PASS with 29 checks passed. Every database of run 14 is byte-equal to the same stage of run 13 (a clean clone of c25be9c) through the timing ECO, and its final database is byte-equal to run 13b's. `signoff/pending` is empty. The RTL is frozen at commit 7b6261e with the outline below. Since d31f19f only the documents, the run records and the header comment of `scripts/runs/release_paths.tcl` have changed; `make signoff` reads none of them.
 
 ## Targets and results
 
-Run 13b is the last hold stage and the sign-off stage of e32d198 on run 13's ECO database, at 8 threads. The hold stage puts a delay buffer before each endpoint under 8 ps of hold, keeps the clock wires and routes every other net again. Run 13 itself, a clean `make signoff` of c25be9c with the RTL of 7b6261e, took 3 h 34 min, and its databases are byte-equal to run 11's through the ECO. `runs/signoff.csv` holds sign-off's recorded figures of run 13. Run 11 is release 1.0, the same flow without the hold stage, from commit d8fb884.
+Run 14 is one `make signoff` of commit d31f19f from a clean checkout, at 8 threads: the flow to GDS (65 min), the timing ECO (76 min), the last hold stage (63 min), sign-off, the views and the project's checks (21 min). The hold stage puts a delay buffer before each endpoint under 8 ps of hold, keeps the clock wires and routes every other net again. `runs/signoff.csv` holds sign-off's recorded figures of run 13, which run 14's equal. Run 11 is release 1.0, the same flow without the hold stage, from commit d8fb884.
 
-| Target | Specification | Run 13b (release 1.1) | Run 11 (release 1.0) |
+| Target | Specification | Run 14 (release 1.1) | Run 11 (release 1.0) |
 |---|---|---|---|
 | Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +31.5 ps, TNS 0 | +40.3 ps, TNS 0 |
 | Hold, every corner, both modes | met | +10.5 ps worst (FF, a scan hop), both modes, above the +5 ps kept for a chip top's flat timing | +4.5 ps (FF, an SRAM data input) |
@@ -31,11 +31,11 @@ Run 13b is the last hold stage and the sign-off stage of e32d198 on run 13's ECO
 | Coverage | sign-off's bars | 591 of 591 lines, 199 of 199 branches (eleven bench runs) | same RTL |
 | Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**; release run: 29 checks passed | SIGNOFF PASS; release run: 29 checks passed |
 
-Records: `runs/r13_clean_signoff_hold.rst` for runs 13 and 13b and the release run, `runs/r11_clean_signoff_release.rst` for release 1.0 and the hold stage's first trial (run 12), `runs/r09_repeatable_signoff.rst` for the repeatable flow; every run in `runs/runs.rst`.
+Records: `runs/r14_clean_signoff.rst` for run 14 and its release run, `runs/r13_clean_signoff_hold.rst` for runs 13 and 13b, `runs/r11_clean_signoff_release.rst` for release 1.0 and the hold stage's first trial (run 12), `runs/r09_repeatable_signoff.rst` for the repeatable flow; every run in `runs/runs.rst`.
 
 ## Release 1.1
 
-Release 1.1 is run 13b's final database, from commit e32d198. `make views` builds these views from it into `build/views` (none is committed):
+Release 1.1 is run 14's final database, from commit d31f19f, byte-equal to run 13b's. `make views` builds these views from it into `build/views` (none is committed):
 
 | View | Content |
 |---|---|
@@ -47,7 +47,7 @@ Release 1.1 is run 13b's final database, from commit e32d198. `make views` build
 | `hinge_slice_SS_min.lib`, `hinge_slice_FF_min.lib` | the same models with the outputs' clock-to-output from the early delays, for a top's hold analysis |
 | `hinge_slice_func_*.sdc`, `hinge_slice_shift_*.sdc` | constraints for a top without sign-off's tools, port delays as numbers from the built tree, at SS, TT and FF |
 
-`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (within 0.6 ps in run 13b, against a 3 ps bound), and reads each hand-off SDC alone with the netlist. `make views-check-bad` runs four of them on bad inputs. In run 13b, `make signoff-stage` built every view and passed 50 view checks, and 0 of the 4 bad inputs were missed. Every view equals the one built in run 13 and from run 12's database, the SPEF apart from its date line and the GDS shape for shape (klayout's layout comparison). The integration datasheet is `doc/integration.rst`.
+`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (within 0.6 ps in run 14, against a 3 ps bound), and reads each hand-off SDC alone with the netlist. `make views-check-bad` runs four of them on bad inputs. In run 14, `make signoff` built every view and passed 50 view checks, and 0 of the 4 bad inputs were missed. Every view equals the one built in runs 13 and 13b, the SPEF apart from its date line and the GDS shape for shape (klayout's layout comparison). The integration datasheet is `doc/integration.rst`.
 
 Not run for the release: no top has placed the slice, so the keep-out at its outline, flat timing across a top and the top's grid are not measured. The SRAM macros have typical timing only, so every figure that rests on them is an estimate.
 
@@ -88,8 +88,8 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- One `make signoff` of the present flow from a clean checkout has not run. Run 13 (c25be9c) ran clean through the hold stage, and run 13b repeated only the hold stage and the sign-off stage with the fix to the hold stage's placement status.
-- Clock latency is 333 ps at SS (run 13, sign-off's mean), because the gated and ungated branches are balanced to the latest one.
-- The SRAM clock pins see up to 84 ps of slew at SS (the even fading-state macro, its buffer 46.5 um away, run 11's tree, which run 13 keeps). Sign-off's 60 ps clock-pin limit covers the 7,976 register and latch clock pins; the SRAM clock pins are held only to the macros' Liberty limit of 227 ps by the electrical check.
+- Clock latency is 333 ps at SS (runs 13 and 14, sign-off's mean), because the gated and ungated branches are balanced to the latest one.
+- The SRAM clock pins see up to 84 ps of slew at SS (the even fading-state macro, its buffer 46.5 um away, run 11's tree, which runs 13 and 14 keep). Sign-off's 60 ps clock-pin limit covers the 7,976 register and latch clock pins; the SRAM clock pins are held only to the macros' Liberty limit of 227 ps by the electrical check.
 - The ECO's detailed route and the hold stage's each take about an hour, since both keep the clock wires and route every other net again. Routing only the changed nets among the kept wires did not converge (run record of runs 11 and 12).
-- Eight mutants survive in the release run's draw (27 of 30 caught, 15 of 20 in control logic, the same draw as release 1.0's); each is argued in the verification record.
+- Sign-off's placement check does not judge placement status. The project's final floorplan check does (macro_orientation), and it found the unlocked macros of run 13.
+- Eight mutants survive in the release run's draw (27 of 30 caught, 15 of 20 in control logic, the same draw as release 1.0's, run 14's release run); each is argued in the verification record.
