@@ -65,8 +65,8 @@ final: route
 ECO_VARIANT      = eco
 ECO_RESULTS      = $(FLOW_WORK)/results/asap7/hinge_slice/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN  ?= 13
-ECO_ESTIMATE_HOLD_MARGIN ?= 8
+ECO_HOLD_MARGIN  ?= 15
+ECO_ESTIMATE_HOLD_MARGIN ?= 10
 ECO_CLOCK_SLEW   ?= 55
 ECO_SLEW_MARGIN  ?= 10
 ECO_CAP_MARGIN   ?= 10
@@ -94,15 +94,15 @@ eco-stage:
 # ----------------------------------------------------------------------------
 # Endpoints that the ECO left under the margin get a delay buffer beside
 # their pin. The clock nets keep their wires and every other net is routed
-# again. The margin is the +5 ps that a chip top's flat timing may take off
-# a block's internal hold, plus 3 ps for routing every data net again. An
+# again. The margin is the 6 ps that a chip top's flat timing may take off
+# a block's internal hold, plus 4 ps for routing every data net again. An
 # endpoint with less setup slack than the room is left and listed. Its
 # database is the final one: sign-off, the views and the project checks read
 # it (variant "hold" in the sign-off configuration).
 HOLD_VARIANT          = hold
 HOLD_RESULTS          = $(FLOW_WORK)/results/asap7/hinge_slice/$(HOLD_VARIANT)
 FINAL_RESULTS         = $(HOLD_RESULTS)
-ECO_FINAL_HOLD_MARGIN ?= 8
+ECO_FINAL_HOLD_MARGIN ?= 10
 ECO_FINAL_SETUP_ROOM  ?= 60
 ECO_FINAL_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 

@@ -44,7 +44,8 @@
       "+test=saturation",
       "+test=hold",
       "+test=ring",
-      "+test=biquad_limit"
+      "+test=biquad_limit",
+      "+test=reset_valid"
     ]
   },
   "spec": "doc/specification.rst",

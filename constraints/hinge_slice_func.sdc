@@ -94,6 +94,11 @@ set_max_delay -ignore_clock_latency 941 -from $resets
 # The synchronizers take the reset at any phase, so hold is not checked
 set_false_path -hold -from $resets
 
+# rst_n also clears m_axis_tvalid through a gate at the port. The bound
+# above holds that path too, less the output budget: a fall launched at a clk
+# edge reaches the receiver by the next edge, the edge at which the
+# synchronizer's first stage takes it.
+
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------

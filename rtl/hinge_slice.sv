@@ -273,6 +273,7 @@ module hinge_slice #(
   // ==========================================================================
   // Convolution lanes
   // ==========================================================================
+  logic                stream_valid;
   logic [LANES*30-1:0] lane_sums_re;
   logic [LANES*30-1:0] lane_sums_im;
 
@@ -311,8 +312,16 @@ module hinge_slice #(
     .window_cycle    (window_cycle),
     .lane_sums_re    (lane_sums_re),
     .lane_sums_im    (lane_sums_im),
-    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tvalid   (stream_valid),
     .m_axis_tdata    (m_axis_tdata)
   );
+
+  // ==========================================================================
+  // Stream valid under reset
+  // ==========================================================================
+  // The valid register takes rst_n through the synchronizer, at the third
+  // clk edge after the fall. AXI4-Stream drives TVALID low during reset, so
+  // the pin clears the port at once.
+  assign m_axis_tvalid = stream_valid & rst_n;
 
 endmodule

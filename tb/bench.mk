@@ -32,7 +32,8 @@ BENCH_RUNS := \
   +test=saturation \
   +test=hold \
   +test=ring \
-  +test=biquad_limit
+  +test=biquad_limit \
+  +test=reset_valid
 
 BENCH_PERIOD := +period_ns=0.941
 

@@ -31,8 +31,9 @@ APPLY_BOUND = 3 * RING_PERIOD + 8 * CLK_PERIOD
 PASS_BOUND = 1900
 FADING_CLEAR = 512
 
-# reset edges after a fall where an output may still appear
-RESET_OUTPUT_SLACK = 5
+# clk edges after a fall at which an output may still appear: none, since
+# m_axis_tvalid is low at every edge that samples rst_n low
+RESET_OUTPUT_SLACK = 0
 # ring edges after a fall where a frame may still be decoded
 RING_FALL_SLACK = 3
 
@@ -1478,6 +1479,50 @@ def case_biquad_limit(taps, seed):
 
 
 # ============================================================================
+# Run: rst_n falling just before an output's edge
+# ============================================================================
+def case_reset_valid(taps, seed):
+    timeline = Timeline("reset_valid", taps, seed)
+    rng = timeline.rng
+
+    power_up(timeline)
+    settle(timeline, configure(timeline, random_roots(rng, taps), wideband_biquads(rng, taps),
+                               rng.getrandbits(64), spread_delays(rng, taps), hold=False))
+
+    # rst_n falls in clk cycle E + offset of a vector accepted at edge E, whose
+    # output edge is E + 38: the first edge that samples it low is then E + 36,
+    # E + 37 or E + 38, and for the offset of 38 the output edge comes first.
+    # The first vector under test comes once the coefficients are nonzero;
+    # after each reset the coefficients are zero, and the run checks valid.
+    steps = []
+    count = 1300
+    for offset in (LATENCY - 3, LATENCY - 2, LATENCY - 1, LATENCY):
+        for phase in (1500, 3400, 5200, 7000):
+            stream_to(timeline, count, lambda number: random_vector(rng))
+            record = timeline.vector(random_vector(rng))
+            fall, rise = timeline.minimum_reset(RESET_CLK, clk_edge_time(record["edge"] + offset) + phase)
+            require(next_clk_edge(fall) == record["edge"] + offset + 1,
+                    f"reset_valid: fall at {fall} left clk cycle {offset}")
+            steps.append({"offset": offset, "record": record})
+            timeline.idle_to_edge(next_clk_edge(rise) + 2)
+            count = 3
+    stream_to(timeline, 3, lambda number: random_vector(rng))
+    timeline.end()
+
+    def verify(expected_a, expected_b, final):
+        for step in steps:
+            record = step["record"]
+            require(record["accepted"], "reset_valid: vector under test refused")
+            require(record["output"] == (step["offset"] >= LATENCY),
+                    f"reset_valid: output of the vector at edge {record['edge']} misplaced")
+        outputs = [record for record in timeline.vectors if record["output"]]
+        require(len(outputs) == len(expected_a), "reset_valid: outputs and vectors disagree")
+        index = max(i for i, record in enumerate(outputs) if record["edge"] < steps[0]["record"]["edge"])
+        require(all(data for data, _ in expected_a[index - 20:index + 1]), "reset_valid: zero output before a fall")
+    return timeline, verify
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 CASES = {
@@ -1492,6 +1537,7 @@ CASES = {
     "hold": case_hold,
     "ring": case_ring,
     "biquad_limit": case_biquad_limit,
+    "reset_valid": case_reset_valid,
 }
 
 
