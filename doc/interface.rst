@@ -100,8 +100,8 @@ shortest frame with its gap. No write can be lost to the FIFO at that rate.
 ---------------
 
 While ``ring_rst_n`` is in effect, ``ring_out_frame`` and ``ring_out_data``
-are low. After it, the slice decodes and forwards nothing until it has
-sampled ``ring_in_frame`` low, at or after the third ring_clk edge that
+are low. After it, the slice decodes and forwards nothing, and
+``ring_out_*`` stay low, until it has sampled ``ring_in_frame`` low, at or after the third ring_clk edge that
 samples ``ring_rst_n`` high. A frame cut by the reset is therefore never
 taken or passed on, and the slices downstream see at most a shortened frame,
 which they discard by its length.
@@ -195,6 +195,6 @@ write applied at ``E_m`` to ``E_m + 2``  may or may not be seen by a pass starti
 of a boundary vector
 frame ending while ``rst_n`` is low      discarded; within 3 ring_clk cycles after ``rst_n`` rises, either
 frame during ``ring_rst_n``              not taken and not forwarded, nor the rest of a frame cut by it
-write being applied when a reset falls   applied or discarded
+write being applied when a reset falls   applied before the reset takes effect, or discarded
 overrun on ``s_axis``                    the later vector is dropped; the earlier window is unaffected
 ======================================== =====================================================================

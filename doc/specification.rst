@@ -167,7 +167,8 @@ Each accepted vector gives exactly one output vector, in order. For vector
 ``m``, ``m_axis_tvalid`` is high for one cycle and is sampled high at edge
 ``E_m + 38``, with ``Y[m]`` on ``m_axis_tdata`` at the same edge. Between
 output vectors ``m_axis_tvalid`` is low and ``m_axis_tdata`` holds the last
-vector. The latency of 38 cycles does not depend on the configuration, the
+vector. ``m_axis_tdata`` is not reset, and may change at the first five clk
+edges after ``rst_n`` falls. The latency of 38 cycles does not depend on the configuration, the
 gaps in the stream or the refresh state. The tester calibrates emulated
 delay against it.
 
@@ -343,8 +344,9 @@ happens, in this order:
    coefficients, loads a pending seed into the random source, and takes
    interpolation position ``j = p mod 16``.
 
-A pass ends within 1,900 cycles at ``TAPS = 10`` (section 4.5), so it always completes
-before the delay snapshot of the last window of its refresh. A pass that is
+A pass ends ``20 + 128 x TAPS`` cycles after its start (section 4.5), so it
+always completes before the delay snapshot of the last window of its
+refresh. A pass that is
 running when ``hold`` is set runs to its end, steps the biquads if
 ``j = 15``, and is swapped in at the next boundary. ``hold`` stops only new
 passes.
@@ -372,7 +374,8 @@ the first word after its frame. The distance from the frame that clears
 the first boundary vector accepted after the write has been applied.
 
 After setting ``hold``, the host must not write roots until the running pass
-has ended, which is at the latest the next refresh boundary, because the
+has ended, which is at the latest the first refresh boundary after the write
+has been applied (3 ring_clk plus 8 clk cycles after its frame), because the
 pass reads the roots memory throughout.
 
 5.4 Writes and their effect
@@ -426,7 +429,9 @@ written before the first pass that uses them.
 
 ``clk`` clocks the datapath, the coefficient path and the FIFO's read side.
 ``ring_clk`` clocks the ring interface and the FIFO's write side. The two are
-asynchronous. In scan shift both run at 10 ns.
+asynchronous. In scan shift both run at 10 ns. Either clock may stop between
+transfers. While clk is stopped, the ring may deliver at most eight writes
+to the slice.
 
 6.2 Clock tree
 --------------
@@ -616,7 +621,9 @@ and two-flop synchronizers. The clk side pops it and applies it. The ring
 delivers at most one write per 3 ring_clk cycles (15 ns). The clk side
 retires a write in at most 14 clk cycles, the worst case being a root write
 that arrives as a pass starts, so the FIFO holds at most two entries at the
-specified clocks. The ring has no back-pressure.
+specified clocks. The ring has no back-pressure. No write is lost while 14
+clk cycles take no longer than 3 ring_clk cycles (a clk period up to
+1.07 ns at a 5 ns ring_clk).
 
 6.4 Resets
 ----------
@@ -644,7 +651,8 @@ Reset            Effect
 
 Each reset must be held low for at least 8 ring_clk cycles (40 ns), which
 covers both synchronizers, the flush of both FIFO sides and at least 42 clk
-cycles. After ``rst_n`` rises, the first edge that can accept a stream vector
+cycles. No minimum high time is needed between two reset pulses. After
+``rst_n`` rises, the first edge that can accept a stream vector
 is the third clk edge that samples ``rst_n`` high. After ``ring_rst_n``
 rises, the ring interface starts with the first word that is sampled with
 ``ring_in_frame`` low at or after the third ring_clk edge that samples
@@ -666,7 +674,8 @@ The delay line, the coefficient memories, the roots and the fading records
 hold arbitrary data after power-up. Delay-line reads that reach before
 vector 0 return zero, the lanes use zero coefficients until a bank has been
 written, and the fading generator clears its records. The roots memory is
-not cleared by either reset.
+not cleared by either reset. Scan shift may change every memory, the roots
+included.
 
 6.5 Hold margins
 ----------------
