@@ -70,12 +70,13 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset enters a two-flop synchronizer in both clock domains"
 
-# Synthesis merges the top bit of the write-side Gray register with the
-# binary pointer bit that equals it, and names the other three bits after the
-# synchronizer input, so the write side is listed by its netlist names.
+# Synthesis merges the top bit of each Gray register with the binary pointer
+# bit that equals it, and keeps one of the two names: on the read side
+# read_pointer[3], on the write side the synchronizer input d[3], whose other
+# three bits are named after it too. Each side is listed by its netlist names.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config_fifo.read_gray", "u_config_fifo.u_write_gray_sync.d", "u_config_fifo.write_pointer[3]"]
+from   = ["u_config_fifo.read_gray", "u_config_fifo.read_pointer[3]", "u_config_fifo.u_write_gray_sync.d"]
 reason = "Gray-coded FIFO pointers, one bit changes per write or read"
 
 [[crossing]]
