@@ -40,7 +40,9 @@ Each sample is a complex pair with Q above I. The input sample of stream
 samples are two's complement.
 
 ``s_axis_tvalid`` and ``s_axis_tdata`` are sampled at the rising edge of
-``clk``. ``m_axis_tvalid`` and ``m_axis_tdata`` come straight from registers.
+``clk``. ``m_axis_tdata`` comes straight from a register, and
+``m_axis_tvalid`` from a register through an AND gate with ``rst_n``, so that
+it is low while ``rst_n`` is low.
 ``ring_out_data`` and ``ring_out_frame`` come straight from registers on
 ``ring_clk``. ``scan_out`` is driven by the scan chains that the flow inserts
 and is low in the RTL. ``scan_en`` is low in functional operation.

@@ -663,9 +663,9 @@ A write whose frame ends while ``rst_n`` is low is discarded. One that ends
 within 3 ring_clk cycles after ``rst_n`` rises may be discarded or applied.
 
 A reset takes effect through its synchronizers, so its first edges are
-uncertain. An output vector whose valid would be sampled at one of the first
-five clk edges after ``rst_n`` falls may or may not appear, and no later
-output of a vector accepted before the fall appears. A frame whose end is
+uncertain. ``m_axis_tvalid`` is the exception: it is low while ``rst_n`` is
+low, so no output vector appears at a clk edge that samples ``rst_n`` low,
+and no output of a vector accepted before the fall appears later. A frame whose end is
 sampled at one of the first three ring_clk edges that sample ``ring_rst_n``
 low may be applied or discarded, and ``ring_out_*`` may still forward words
 during the first four such edges.
@@ -680,7 +680,7 @@ included.
 6.5 Hold margins
 ----------------
 
-Hold is met at FF with 5 ps to spare, because a chip top that times the
+Hold is met at FF with 6 ps to spare, because a chip top that times the
 slice flat reads a block's internal hold 4 to 6 ps worse than the block does
 alone. It is repaired in the four steps below. Each margin is what the step
 aims above zero hold slack in its own timing view.
@@ -691,13 +691,17 @@ Step                                 Margin   Reason for the margin
 clock tree step and global route     5 ps     A scan hop has about 15 ps of hold at FF before
                                               skew. A larger margin sends every hop to repair,
                                               which then runs out of buffers.
-ECO, extracted wires                 13 ps    The ECO routes every data net again, and its view
+ECO, extracted wires                 15 ps    The ECO routes every data net again, and its view
                                               keeps the old wires of the nets that it changes.
-ECO, placement estimates             8 ps     Sees the changed nets as they are, on estimates.
-last hold stage                      8 ps     The 5 ps for a top, and 3 ps for routing every
-                                              data net again. In run 12 sign-off read 1% of
-                                              endpoints more than 1.5 ps worse than the stage,
-                                              the worst by 6.1 ps on an endpoint at 17.6 ps.
+ECO, placement estimates             10 ps    Sees the changed nets as they are, on estimates;
+                                              as high as the last stage, which buffers only
+                                              endpoints with setup slack to spare.
+last hold stage                      10 ps    The 6 ps for a top, and 4 ps for routing every
+                                              data net again. In run 17 sign-off read the
+                                              worst endpoint 2.3 ps under the stage's margin;
+                                              in run 12 1% of endpoints read more than 1.5 ps
+                                              worse than the stage, the worst by 6.1 ps on an
+                                              endpoint at 17.6 ps.
 ==================================== ======== ==================================================
 
 The last hold stage works on the routed and extracted database. It puts a

@@ -26,7 +26,7 @@ off.
 2 Bench runs
 ============
 
-The eleven runs of the bench are listed below with the plan review findings
+The twelve runs of the bench are listed below with the plan review findings
 that they cover.
 
 =============== ================================================================ ==============
@@ -54,9 +54,16 @@ ring            wrong lengths, unmapped addresses, taps beyond ``TAPS``, hops   
                 1 to 15, frames during reset, cut frames
 biquad_limit    4,288 vectors at full rate with unstable filters on taps 0 to    -
                 3, whose third step takes ``s1`` past both limits of ``sat32``
+reset_valid     ``rst_n`` falling in each of the three clk cycles before an      -
+                output's edge and in the one after it, at four phases each;
+                no output at or after the first edge that samples it low
 =============== ================================================================ ==============
 
 Every run prints ``FIGURE latency_cycles`` and checks it on every output.
+On the RTL of release 1.2, whose ``m_axis_tvalid`` took ``rst_n`` only
+through its synchronizer, ``reset_valid`` fails with 9 errors (8 outputs
+with no vector outstanding, and 1,321 outputs seen against 1,352); on the
+present RTL it passes.
 The runs take about 5 s together after a 7 s build.
 
 2.1 Biquad state limit
@@ -90,7 +97,7 @@ a model whose ``s1`` wraps at 32 bits gives the same outputs up to vector
 passes every other run and fails ``biquad_limit`` from output 4,224 on.
 
 Sign-off's bench and coverage checks on this RTL (``--only
-lock,design,bench,coverage``) pass all eleven runs and reach 591 of 591
+lock,design,bench,coverage``) pass all twelve runs and reach 591 of 591
 lines and 199 of 199 branches. The saturating arm of ``state_one_saturated``
 in ``fading_gen`` is taken in ``biquad_limit`` alone.
 
