@@ -12,7 +12,7 @@ CHECKS_OPENROAD = openroad -no_splash -no_init -exit -threads $(CHECKS_CORES)
 CHECKS_LIST     = $(FLOW_REPORTS)/lane_placement.txt
 
 # reset-x (tb/bench.mk) runs its own unreset copy, which must fail
-CHECKS     = reset-x scan-shift slvt-share final-floorplan lane-sites lane-rebuild
+CHECKS     = reset-x scan-shift slvt-share hold-reserve final-floorplan lane-sites lane-rebuild
 BAD_CHECKS = $(addsuffix -bad,$(filter-out reset-x,$(CHECKS)))
 
 .PHONY: project-checks project-checks-bad $(CHECKS) $(BAD_CHECKS)
@@ -66,6 +66,39 @@ slvt-share-bad:
 	! CHECK_ODB=$(CHECKS_DIR)/slvt_share_bad/bad.odb $(CHECKS_OPENROAD) scripts/checks/slvt_share.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/slvt_share_bad.log
 	grep -q '^FAIL slvt_share' $(CHECKS_DIR)/slvt_share_bad.log
+
+# ============================================================================
+# Hold reserve for a chip top, at FF in both modes
+# ============================================================================
+# Sign-off's extraction at FF (make signoff's run) and the project's
+# constraints, one session a mode
+CHECKS_SPEF_FF ?= $(VIEWS_SPEF_DIR)/FF.spef
+checks_libs_FF  = $(call flow_setting,BC_LIB_FILES)
+
+hold-reserve:
+	mkdir -p $(CHECKS_DIR)
+	@libs='$(checks_libs_FF)'; failed=0; \
+	for mode in func shift; do \
+	  CHECK_ODB=$(CHECKS_ODB) CHECK_LIBS="$$libs" CHECK_SPEF=$(CHECKS_SPEF_FF) \
+	    CHECK_SDC=constraints/$(VIEWS_TOP)_$$mode.sdc CHECK_MODE=$$mode \
+	    $(CHECKS_OPENROAD) scripts/checks/hold_reserve.tcl > $(CHECKS_DIR)/hold_reserve_$$mode.log 2>&1; \
+	  grep '^PASS hold_reserve\|^FAIL hold_reserve' $(CHECKS_DIR)/hold_reserve_$$mode.log \
+	    || echo "FAIL hold_reserve $$mode - no verdict in $(CHECKS_DIR)/hold_reserve_$$mode.log"; \
+	  grep -q '^PASS hold_reserve' $(CHECKS_DIR)/hold_reserve_$$mode.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Every hold buffer of the flow removed from a copy of the database: the
+# endpoints that they repaired fall back under the reserve in the func mode
+hold-reserve-bad:
+	mkdir -p $(CHECKS_DIR)/hold_reserve_bad
+	CHECK_ODB=$(CHECKS_ODB) CHECK_BAD=$(CHECKS_DIR)/hold_reserve_bad/bad.odb \
+	  $(CHECKS_OPENROAD) tests/cases/hold_reserve/bypass_hold_buffers.tcl
+	! CHECK_ODB=$(CHECKS_DIR)/hold_reserve_bad/bad.odb CHECK_LIBS='$(checks_libs_FF)' CHECK_SPEF=$(CHECKS_SPEF_FF) \
+	  CHECK_SDC=constraints/$(VIEWS_TOP)_func.sdc CHECK_MODE=func \
+	  $(CHECKS_OPENROAD) scripts/checks/hold_reserve.tcl > $(CHECKS_DIR)/hold_reserve_bad.log 2>&1
+	grep '^FAIL hold_reserve' $(CHECKS_DIR)/hold_reserve_bad.log
+	! grep -q 'cannot run' $(CHECKS_DIR)/hold_reserve_bad.log
 
 # ============================================================================
 # Outline, pin sides and macro orientation on the final database

@@ -27,7 +27,17 @@ set margin $::env(ECO_FINAL_HOLD_MARGIN)
 set setup_room $::env(ECO_FINAL_SETUP_ROOM)
 set buffer_cell $::env(ECO_FINAL_HOLD_BUFFER)
 
-read_spef $::env(RESULTS_DIR)/6_eco_in.spef
+# Every corner reads the extraction. Read once with both corners loaded, the
+# fast corner saw hold up to 6 ps better than a session that reads it for
+# each corner, as sign-off's single-corner runs do: on run 21's ECO database
+# 8.91 ps against 2.98 ps at the worst endpoint.
+set corners [sta::scenes]
+if {![llength $corners]} {
+  error "eco_hold: no timing corner is defined"
+}
+foreach corner $corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
