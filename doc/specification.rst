@@ -693,15 +693,17 @@ clock tree step and global route     5 ps     A scan hop has about 15 ps of hold
                                               which then runs out of buffers.
 ECO, extracted wires                 15 ps    The ECO routes every data net again, and its view
                                               keeps the old wires of the nets that it changes.
+                                              It reads the extraction once with both corners
+                                              loaded, so its fast corner reads hold up to 6 ps
+                                              better than sign-off (run 21).
 ECO, placement estimates             10 ps    Sees the changed nets as they are, on estimates;
                                               as high as the last stage, which buffers only
                                               endpoints with setup slack to spare.
 last hold stage                      10 ps    The 6 ps for a top, and 4 ps for routing every
-                                              data net again. In run 17 sign-off read the
-                                              worst endpoint 2.3 ps under the stage's margin;
-                                              in run 12 1% of endpoints read more than 1.5 ps
-                                              worse than the stage, the worst by 6.1 ps on an
-                                              endpoint at 17.6 ps.
+                                              data net again. The stage reads the extraction
+                                              for each corner, as sign-off's single-corner
+                                              runs do; read once, as up to run 21, its fast
+                                              corner read hold up to 6 ps better.
 ==================================== ======== ==================================================
 
 The last hold stage works on the routed and extracted database. It puts a

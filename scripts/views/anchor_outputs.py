@@ -6,13 +6,17 @@
 # place, and write_timing_model adds the output buffer's table on top of
 # them from the pin's own capacitance. Each clock-to-output table is moved
 # so that at the pin's capacitance plus its budgeted load it gives the
-# annotated delay. Elsewhere it keeps the buffer's slope.
+# annotated delay. Elsewhere it keeps the buffer's slope. Combinational arcs
+# are moved the same way.
 
 import re
 import sys
 
 LOAD = re.compile(r"^set_load -pin_load ([\d.]+) \[get_ports \{([^}]+)\}\]$")
 NUMBERS = re.compile(r'^(\s*)(index_1|values)\("([^"]*)"\);\s*$')
+# Clock-to-output arcs, and the combinational arc from rst_n to
+# m_axis_tvalid, which carries the same output buffer
+ARCS = ("rising_edge", "falling_edge", "combinational", "combinational_rise", "combinational_fall")
 
 
 def fail(message):
@@ -65,7 +69,7 @@ def main():
             table, axis = found.group(1), None
             continue
         found = NUMBERS.match(line)
-        if not found or table not in ("cell_rise", "cell_fall") or timing_type not in ("rising_edge", "falling_edge"):
+        if not found or table not in ("cell_rise", "cell_fall") or timing_type not in ARCS:
             continue
         numbers = [float(value) for value in found.group(3).split(",")]
         if found.group(2) == "index_1":
