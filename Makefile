@@ -106,7 +106,7 @@ ECO_FINAL_HOLD_MARGIN ?= 10
 ECO_FINAL_SETUP_ROOM  ?= 60
 ECO_FINAL_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 
-.PHONY: eco-hold eco-hold-stage
+.PHONY: eco-hold eco-hold-stage eco-drc-stage
 
 eco-hold: eco
 	$(MAKE) --no-print-directory eco-hold-stage
@@ -120,6 +120,12 @@ eco-hold-stage:
 	  ECO_FINAL_SETUP_ROOM=$(ECO_FINAL_SETUP_ROOM) ECO_FINAL_HOLD_BUFFER=$(ECO_FINAL_HOLD_BUFFER) \
 	  ECO_SDC=$(CURDIR)/constraints/hinge_slice_func.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+	$(MAKE) --no-print-directory eco-drc-stage
+
+# Pin access vias beside the DC clock gates' own V1 cuts, routed again on the
+# hold stage's database (flow/eco_drc.tcl), then the final report and GDS
+eco-drc-stage:
+	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_eco_drc run
 	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
