@@ -113,6 +113,8 @@ T5      low      Two trunk buffers 60 um apart reach 120 um, so  The specificati
 ======= ======== =============================================== ================================================ ==================================================
 
 Release 1.2 is run 17, a clean ``make signoff`` whose final database is
-byte-equal to run 15's, so each covering run above holds for release 1.2
-as well. The SRAM clock pin slew that T1 covers misses release 1.2's
-60 ps on the lane 0 coefficient macro (80.3 ps at SS) and is an open item.
+byte-equal to run 15's, so each covering run above holds for release 1.2.
+Release 1.3 (run 23) changes the RTL and the placement. Its SRAM clock
+pins, which T1 covers, read at most 48.9 ps at SS, under release 1.2's
+60 ps; its tree spreads 65.8 ps from earliest to latest pin at SS, over
+release 1.2's 60 ps, which is an open item.

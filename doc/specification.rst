@@ -504,16 +504,19 @@ BUFx16f. The ICGx1 of release 1.1 takes 130 ps into 23 fF at SS.
 
 The global router keeps only the clock nets that drive no clock pin on
 M4 to M7, so the leaf nets are routed on M2 and M3. The lane 0
-coefficient macro's nearest legal site is 15 um from its pins, east of the
-lane 1 macro, and its leaf net on M2 reads 80.3 ps of slew at SS (run 17),
-over the 60 ps that release 1.2 aims at. Two rules on the nine SRAM leaf
-nets were tried. Double width and double spacing on every layer ended
-detailed routing with 3 violations at the lane 0 macro's pins (run 16).
-Double width on M2 and M3 alone brought the pin to 45.1 ps and routed
-clean (run 18), but the ECO, which keeps the clock wires, then routed
-signal nets 9 nm from the wide wires, and sign-off found 13 spacing
-violations (run 19). The SRAM leaf nets therefore keep the default rule,
-and the slew stays an open item.
+coefficient macro's nearest legal site lies east of the lane 1 macro, and
+in release 1.2 its leaf net on M2 read 80.3 ps of slew at SS (run 17), over
+the 60 ps aimed at. In release 1.3 every SRAM clock pin reads at most
+48.9 ps at SS and the lane 0 coefficient macro 46.0 ps (run 23), with the
+default rule on the SRAM leaf nets. Two wider rules were tried on release
+1.2's placement: double width and spacing on every layer ended detailed
+routing with 3 violations at the lane 0 macro's pins (run 16), and double
+width on M2 and M3 routed clean but left signal nets 9 nm from the wide
+wires after the ECO (run 19).
+
+In release 1.3 the tree spreads 65.8 ps from its earliest to its latest
+pin at SS (run 23), over the 60 ps that release 1.2 aimed at, with a mean
+of 232.2 ps.
 
 The tree uses SLVT cells because its delay is derated by 5% on every part
 that two registers do not share. They add about 770 cells, or 1.6 points,
@@ -709,9 +712,11 @@ last hold stage                      10 ps    The 6 ps for a top, and 4 ps for r
 The last hold stage works on the routed and extracted database. It puts a
 ``BUFx2_ASAP7_75t_R`` beside each endpoint pin under its margin that has more
 than 60 ps of setup slack, keeps the clock wires and routes every other net
-again. In runs 13, 13b and 14 it buffered the two coefficient macro pins that
-were under 8 ps, and sign-off read +10.5 ps at FF in both modes, at a scan
-hop.
+again. In run 22 it found 21 endpoints under 10 ps, the worst at +2.98 ps,
+and buffered them; in run 23, after the DRC stage, sign-off read +8.56 ps at
+FF in both modes. The project's check ``hold-reserve`` times the final
+database at FF in each mode with sign-off's extraction and fails under
+6 ps.
 
 7 Memories
 ==========

@@ -50,4 +50,7 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 18   7b6261e                detail route -        -         -         -          0      -          r19
 19   7b6261e                hold s-o     +77.1    0.00      +5.4      0          1      7,250      r19
 20   7b6261e                hold s-o     +73.4    0.00      +5.4      0          0      7,250      r19
+21   a39ade4                hold s-o     +106.4   0.00      +2.6      0          1      7,352      r21
+22   a39ade4                hold s-o     +105.3   0.00      +9.9      0          1      7,353      r21
+23   a39ade4                hold s-o     +103.5   0.00      +8.6      0          0      7,353      r21
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
