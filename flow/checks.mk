@@ -81,7 +81,7 @@ hold-reserve:
 	for mode in func shift; do \
 	  CHECK_ODB=$(CHECKS_ODB) CHECK_LIBS="$$libs" CHECK_SPEF=$(CHECKS_SPEF_FF) \
 	    CHECK_SDC=constraints/$(VIEWS_TOP)_$$mode.sdc CHECK_MODE=$$mode \
-	    $(CHECKS_OPENROAD) scripts/checks/hold_reserve.tcl > $(CHECKS_DIR)/hold_reserve_$$mode.log 2>&1; \
+	    $(CHECKS_OPENROAD) scripts/checks/hold_reserve.tcl > $(CHECKS_DIR)/hold_reserve_$$mode.log 2>&1 || true; \
 	  grep '^PASS hold_reserve\|^FAIL hold_reserve' $(CHECKS_DIR)/hold_reserve_$$mode.log \
 	    || echo "FAIL hold_reserve $$mode - no verdict in $(CHECKS_DIR)/hold_reserve_$$mode.log"; \
 	  grep -q '^PASS hold_reserve' $(CHECKS_DIR)/hold_reserve_$$mode.log || failed=1; \
