@@ -225,7 +225,10 @@ and the record (19 of 19) among them:
       rebuilt, levels, faults
 
 Its mutant draw is that of releases 1.0 to 1.2, with the same eight
-survivors. RELEASE_AGAIN
+survivors. A second release run, with ``signoff/pending`` as committed in
+commit 102a329 (the SRAM clock slew row taken out, the rows of section 5
+added), also gave SIGNOFF PASS with 29 checks passed, the lock and the
+record among them.
 
 5 Not run or open
 =================

@@ -6,7 +6,7 @@
 
 The picture shows the final database of run 23 (release 1.3): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: signed off, release 1.3.** Release 1.3 drives `m_axis_tvalid` low while `rst_n` is low, as AXI4-Stream asks of TVALID during reset (specification section 6.4), and keeps 6 ps of hold at FF for a chip top's flat timing (section 6.5). Its final database is that of run 23. Run 21 was one `make signoff` of commit 234f9e9 from a clean checkout; runs 22 and 23 restarted from its ECO database with the last hold stage reading the extraction for each corner and a new scripted DRC stage, the only flow steps that differ from 234f9e9's. Sign-off of run 23's final database (`signoff run --record`) gave SIGNOFF PASS with 27 checks passed, and the release run (`signoff run signoff/hinge_slice.toml --release`) from commit 5f997f5 gave SIGNOFF PASS with 29 checks passed, the lock and the record among them. The hand-off views failed 6 of their 11 check steps, all on one path (open items), and the project's seven checks passed. No clean `make signoff` of this commit has run.
+**Status: signed off, release 1.3.** Release 1.3 drives `m_axis_tvalid` low while `rst_n` is low, as AXI4-Stream asks of TVALID during reset (specification section 6.4), and keeps 6 ps of hold at FF for a chip top's flat timing (section 6.5). Its final database is that of run 23. Run 21 was one `make signoff` of commit 234f9e9 from a clean checkout; runs 22 and 23 restarted from its ECO database with the last hold stage reading the extraction for each corner and a new scripted DRC stage, the only flow steps that differ from 234f9e9's. Sign-off of run 23's final database (`signoff run --record`) gave SIGNOFF PASS with 27 checks passed, and the release run (`signoff run signoff/hinge_slice.toml --release`) gave SIGNOFF PASS with 29 checks passed, the lock and the record among them, from commit 5f997f5 and again with `signoff/pending` as committed in 102a329. The hand-off views failed 6 of their 11 check steps, all on one path (open items), and the project's seven checks passed. No clean `make signoff` of this commit has run.
 
 Release 1.2 is rebuilt exactly by commit 5038794, and release 1.1 by commit d31f19f.
 
