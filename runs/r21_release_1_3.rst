@@ -230,12 +230,24 @@ commit 102a329 (the SRAM clock slew row taken out, the rows of section 5
 added), also gave SIGNOFF PASS with 29 checks passed, the lock and the
 record among them.
 
+4.1 Run 24
+----------
+
+Run 24 is ``make eco-hold`` of commit 09f9207 on a fresh clone, with an
+empty build folder and an empty home folder, from 17:38 at 8 threads. Every
+database it wrote is byte-equal to the one of runs 21 to 23 at the same
+step: 1_synth c72268c5, 3_place ffbaa5d7, 4_cts 81efbd76, 5_route d74dc9a7,
+6_final 9e0e2ebe and the ECO's 595c9393 as in run 21,
+the last hold stage's 6_1_fill 5eac916b as in run 22, and the final database after the DRC stage 7c343bf0 as in run 23.
+Its sign-off, views and project checks were not run.
+
 5 Not run or open
 =================
 
 * No clean ``make signoff`` of the landing commit has run. Run 23's final
   database is the product of three runs, each restarted from the stage
-  that changed. Between commit 234f9e9 and the landing commit the RTL,
+  that changed; run 24 rebuilt the databases from a clean checkout
+  (section 4.1), without sign-off. Between commit 234f9e9 and the landing commit the RTL,
   constraints, ``flow/config.mk``, ``flow/eco.tcl`` and every script before
   the ECO are unchanged; ``flow/eco_hold.tcl``, ``flow/eco_drc.tcl``, the
   Makefile's stages after the ECO, the views' anchor script, the project

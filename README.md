@@ -6,7 +6,7 @@
 
 The picture shows the final database of run 23 (release 1.3): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: signed off, release 1.3.** Release 1.3 drives `m_axis_tvalid` low while `rst_n` is low, as AXI4-Stream asks of TVALID during reset (specification section 6.4), and keeps 6 ps of hold at FF for a chip top's flat timing (section 6.5). Its final database is that of run 23. Run 21 was one `make signoff` of commit 234f9e9 from a clean checkout; runs 22 and 23 restarted from its ECO database with the last hold stage reading the extraction for each corner and a new scripted DRC stage, the only flow steps that differ from 234f9e9's. Sign-off of run 23's final database (`signoff run --record`) gave SIGNOFF PASS with 27 checks passed, and the release run (`signoff run signoff/hinge_slice.toml --release`) gave SIGNOFF PASS with 29 checks passed, the lock and the record among them, from commit 5f997f5 and again with `signoff/pending` as committed in 102a329. The hand-off views failed 6 of their 11 check steps, all on one path (open items), and the project's seven checks passed. No clean `make signoff` of this commit has run.
+**Status: signed off, release 1.3.** Release 1.3 drives `m_axis_tvalid` low while `rst_n` is low, as AXI4-Stream asks of TVALID during reset (specification section 6.4), and keeps 6 ps of hold at FF for a chip top's flat timing (section 6.5). Its final database is that of run 23. Run 21 was one `make signoff` of commit 234f9e9 from a clean checkout; runs 22 and 23 restarted from its ECO database with the last hold stage reading the extraction for each corner and a new scripted DRC stage, the only flow steps that differ from 234f9e9's. Sign-off of run 23's final database (`signoff run --record`) gave SIGNOFF PASS with 27 checks passed, and the release run (`signoff run signoff/hinge_slice.toml --release`) gave SIGNOFF PASS with 29 checks passed, the lock and the record among them, from commit 5f997f5 and again with `signoff/pending` as committed in 102a329. The hand-off views failed 6 of their 11 check steps, all on one path (open items), and the project's seven checks passed. Run 24, `make eco-hold` of commit 09f9207 on a fresh clone with an empty home folder, rebuilt every database byte-equal to runs 21 to 23: synthesis, placement, tree, routing and ECO to run 21's, the last hold stage to run 22's, and the final database after the DRC stage (7c343bf0). Its sign-off was not run.
 
 Release 1.2 is rebuilt exactly by commit 5038794, and release 1.1 by commit d31f19f.
 
@@ -101,7 +101,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 - The `clk` tree of release 1.3 spreads 65.8 ps from its earliest to its latest register pin at SS (run 23), over the 60 ps that release 1.2 aimed at; its mean, 232.2 ps, is under the 250 ps aimed at. The latest pins hang below `clkdist1_5`, `clkdist2_12` and `clkgate_14`; the earliest below `clkdist2_9`. No attempt has been made in this release.
 - The ECO reads its extraction once with both corners loaded, so its hold view at FF reads up to 6 ps better than sign-off. The last hold stage reads it for each corner and sets the final hold.
 - The project's hold check reads +11.46 ps in the shift mode where sign-off reads +8.56 ps, at the functional D-pin hop that both modes share in sign-off; the difference is not traced. Both are above the reserve.
-- No clean `make signoff` of this commit has run. Run 23 restarted twice from the stage that changed, on run 21's databases.
+- Run 23 restarted twice from the stage that changed, on run 21's databases. Run 24 rebuilt the flow from a clean checkout of 09f9207 to the final database (see status), but its sign-off, views and project checks were not run.
 - Sign-off's placement check does not judge placement status. The project's final floorplan check does (macro_orientation), and it found the unlocked macros of run 13.
 - The DRC deck samples 49 of 242 windows. The DRC stage looks for its one known pattern over the whole die (it found three nets, two outside the sampled windows).
 - Eight mutants survive in the release run's draw (27 of 30 caught, 15 of 20 in control logic, the same draw as release 1.0's); each is argued in the verification record.
