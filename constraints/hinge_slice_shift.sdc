@@ -83,22 +83,29 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Both resets are asynchronous and enter a sync_2ff in each clock domain.
-# Each starts at its own domain's clock edge, the wire to the first stages
-# is bounded to one clk period and hold is not checked.
-set_input_delay 0 -clock clk      [get_ports rst_n]
-set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# Both resets are asynchronous at the pins and enter a sync_2ff in each
+# clock domain. rst_n also clears m_axis_tvalid through a gate at the port,
+# which a receiver at the top samples with clk, so rst_n is a clk input with
+# a budget from the mean clock arrival, like the stream inputs: a fall
+# launched at a clk edge by a register at the top, 100 ps before the pin,
+# reaches the receiver by the next edge, the edge at which the
+# synchronizer's first stage takes it. ring_rst_n starts at ring_clk's
+# source, so that a top may drive it from any clock or none.
+set_input_delay  {*}$outside -max 100 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set_input_delay  0 -clock ring_clk    [get_ports ring_rst_n]
 
-set resets [get_ports {rst_n ring_rst_n}]
-# Asynchronous reset into the synchronizers: bound the wire to one clk period
-set_max_delay -ignore_clock_latency 941 -from $resets
+set resets      [get_ports {rst_n ring_rst_n}]
+set reset_sinks [all_registers -data_pins]
+# Asynchronous reset into the synchronizers: bound the wire to one clk
+# period. The bound ignores clock latency, which would also drop the
+# reference arrival that the output budget of m_axis_tvalid counts from, so
+# it ends at register pins, and the path from rst_n to m_axis_tvalid is a
+# clk path, timed for setup and hold. The input budget keeps its reference
+# arrival under the bound.
+set_max_delay -ignore_clock_latency 941 -from $resets -to $reset_sinks
 # The synchronizers take the reset at any phase, so hold is not checked
-set_false_path -hold -from $resets
-
-# rst_n also clears m_axis_tvalid through a gate at the port. The bound
-# above holds that path too, less the output budget: a fall launched at a clk
-# edge reaches the receiver by the next edge, the edge at which the
-# synchronizer's first stage takes it.
+set_false_path -hold -from $resets -to $reset_sinks
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk

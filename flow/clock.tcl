@@ -201,6 +201,244 @@ global_connect
 puts "clock: $far_buffers leaf buffers for far registers"
 
 # ----------------------------------------------------------------------------
+# Structured tree: sizes for equal arrival
+# ----------------------------------------------------------------------------
+# The structure gives every clock pin of clk the same number of cells, but
+# not the same load on each: in run 23 a distribution buffer with two
+# children had its clock pins 30 ps ahead of one with eight, and the pins
+# spread 65.8 ps. Here the distribution buffers, the clock gates, the
+# stand-in gates, the middle buffers and the leaf buffers are resized, one
+# level at a time from the root down and then once more, so that the mean
+# arrival of the clock pins below each comes near the mean arrival of all
+# clk pins at the slow corner, as it was before any change. Each pass moves
+# every cell that is off by more than CLOCK_BALANCE_TOLERANCE along a ladder
+# of its own kind, by as many steps as its last step's effect asks for, and
+# then times the tree once. A cell stops where a step takes it past the
+# mean, at the nearer of the two sizes, or at the ladder's end; after the
+# last pass, a cell still moving takes the size that came nearest. A size
+# whose output slew on this estimate exceeds CLOCK_BALANCE_SLEW, or
+# CLOCK_BALANCE_SINK_SLEW at the clock pins that a leaf drives, is not
+# taken, and a resized cell that ends over its bound takes stronger sizes
+# until it is within it. No cell is added.
+proc balance_walk {net} {
+  # instance name -> {depth {sink pins}}, through buffers and clock gates
+  set nodes [dict create]
+  set all {}
+  set queue [list [list $net {}]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net above
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_clock_gate $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      } elseif {![is_clock_buffer $inst]} {
+        set pin [iterm_pin $iterm]
+        if {$pin eq ""} continue
+        lappend all $pin
+        foreach name $above {
+          dict with nodes $name { lappend sinks $pin }
+        }
+        continue
+      }
+      set name [$inst getName]
+      dict set nodes $name [dict create depth [expr {[llength $above] + 1}] sinks {}]
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] [concat $above [list $name]]]
+      }
+    }
+  }
+  return [list $nodes $all]
+}
+
+proc balance_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc balance_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [iterm_pin $iterm]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The ladder index of the size tried whose mean came nearest the target
+proc balance_best {tried target} {
+  set best ""
+  foreach value [dict values $tried] {
+    if {$best eq "" || abs([lindex $value 1] - $target) < abs([lindex $best 1] - $target)} {
+      set best $value
+    }
+  }
+  return [lindex $best 0]
+}
+
+if {$::env(CLOCK_TREE) eq "structured"} {
+  # Ladders from the weakest to the strongest drive
+  set balance_ladders [list \
+    [lmap size {4f 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}] \
+    [lmap size {2p67DC 4DC 5p33DC 6p67DC 8DC} {string cat ICGx $size _ASAP7_75t_SL}]]
+  set balance_slew_limit $::env(CLOCK_BALANCE_SLEW)
+  set balance_sink_slew_limit $::env(CLOCK_BALANCE_SINK_SLEW)
+  set balance_tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  estimate_parasitics -placement
+  lassign [balance_walk [[$block findBTerm clk] getNet]] balance_nodes balance_pins
+  set arrivals [lsort -real [lmap pin $balance_pins {get_property $pin arrival_max_rise}]]
+  set target [balance_mean $balance_pins]
+  puts [format "clock: balance, %d clk pins before: min %.1f mean %.1f max %.1f ps on this estimate" \
+          [llength $arrivals] [lindex $arrivals 0] $target [lindex $arrivals end]]
+  set resized [dict create]
+  foreach {round depth} {1 4 1 5 1 6 1 7 2 4 2 5 2 6 2 7} {
+    set slew_limit [expr {$depth == 7 ? $balance_sink_slew_limit : $balance_slew_limit}]
+    # name -> {ladder index tried {index mean ...} step effect done}
+    set state [dict create]
+    foreach name [lsort -dictionary [dict keys $balance_nodes]] {
+      if {[dict get $balance_nodes $name depth] != $depth} continue
+      if {![llength [dict get $balance_nodes $name sinks]]} continue
+      set master [[[$block findInst $name] getMaster] getName]
+      foreach ladder $balance_ladders {
+        set index [lsearch -exact $ladder $master]
+        if {$index >= 0} {
+          dict set state $name [dict create ladder $ladder index $index start $index tried {} effect 0.0 done 0]
+          break
+        }
+      }
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set moved 0
+      dict for {name entry} $state {
+        dict with entry {}
+        if {$done} continue
+        set inst [$block findInst $name]
+        set mean [balance_mean [dict get $balance_nodes $name sinks]]
+        set slew [balance_slew $inst]
+        set gap [expr {$mean - $target}]
+        # A size over the slew bound, taken on the last pass, is undone
+        if {$index != $start && $slew > $slew_limit} {
+          set index [lindex [lindex [dict values $tried] end] 0]
+          dict set state $name index $index
+          dict set state $name done 1
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $index]]
+          incr moved
+          continue
+        }
+        set previous [expr {[dict size $tried] ? [lindex [dict values $tried] end] : ""}]
+        dict set state $name tried [dict replace $tried $pass [list $index $mean]]
+        if {abs($gap) <= $balance_tolerance} {
+          dict set state $name done 1
+          continue
+        }
+        # Past the mean: keep the nearer of the last two sizes
+        if {$previous ne ""} {
+          lassign $previous old_index old_mean
+          set old_gap [expr {$old_mean - $target}]
+          if {$gap * $old_gap < 0} {
+            if {abs($old_gap) < abs($gap)} {
+              set index $old_index
+              $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $index]]
+              incr moved
+            }
+            dict set state $name index $index
+            dict set state $name done 1
+            continue
+          }
+          if {$index != $old_index && ($mean - $old_mean) / ($index - $old_index) < -0.5} {
+            dict set state $name effect [expr {($mean - $old_mean) / ($index - $old_index)}]
+          }
+        }
+        # Late pins take a stronger size, early pins a weaker one
+        set effect [dict get $state $name effect]
+        if {$effect < -0.5} {
+          set steps [expr {int(round(-$gap / $effect))}]
+          set steps [expr {max(-3, min(3, $steps))}]
+          if {$steps == 0} { set steps [expr {$gap > 0 ? 1 : -1}] }
+        } else {
+          set steps [expr {$gap > 0 ? 1 : -1}]
+        }
+        set next [expr {max(0, min([llength $ladder] - 1, $index + $steps))}]
+        if {$next == $index} {
+          # At the ladder's end: the size that came nearest
+          set best [balance_best [dict get $state $name tried] $target]
+          if {$best != $index} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $best]]
+            incr moved
+          }
+          dict set state $name index $best
+          dict set state $name done 1
+          continue
+        }
+        dict set state $name index $next
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+        incr moved
+      }
+      if {!$moved} break
+      # A resized cell's nets lose their estimate, so the whole design is
+      # estimated again before the next pass is timed
+      estimate_parasitics -placement
+    }
+    # A cell still moving when the passes end takes the size that came
+    # nearest the mean
+    set settled 0
+    dict for {name entry} $state {
+      dict with entry {}
+      if {$done || ![dict size $tried]} continue
+      set best [balance_best $tried $target]
+      if {$best != $index} {
+        dict set state $name index $best
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $ladder $best]]
+        incr settled
+      }
+    }
+    if {$settled} {
+      estimate_parasitics -placement
+    }
+    set changed 0
+    dict for {name entry} $state {
+      dict with entry {}
+      if {$index == $start} continue
+      dict set resized $name [list $ladder $slew_limit]
+      incr changed
+      puts [format "clock: balance round $round level %d %-46s %-24s -> %-24s mean %6.1f ps (target %.1f)" $depth $name \
+              [lindex $ladder $start] [lindex $ladder $index] \
+              [balance_mean [dict get $balance_nodes $name sinks]] $target]
+    }
+    puts [format "clock: balance round %d level %d: %d of %d cells resized in %d passes, clk pins now mean %.1f ps" \
+            $round $depth $changed [dict size $state] [expr {$pass + 1}] [balance_mean $balance_pins]]
+  }
+  # The slew of a cell depends on the sizes above and below it too, so a
+  # resized cell over its bound now takes the next stronger size until it
+  # is within it
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set stronger 0
+    dict for {name entry} $resized {
+      lassign $entry ladder slew_limit
+      set inst [$block findInst $name]
+      if {[balance_slew $inst] <= $slew_limit} continue
+      set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$index >= [llength $ladder] - 1} continue
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+      puts [format "clock: balance, %s over its slew bound, now %s" $name [lindex $ladder [expr {$index + 1}]]]
+      incr stronger
+    }
+    if {!$stronger} break
+    estimate_parasitics -placement
+  }
+  set arrivals [lsort -real [lmap pin $balance_pins {get_property $pin arrival_max_rise}]]
+  puts [format "clock: balance, clk pins after: min %.1f mean %.1f max %.1f ps on this estimate" \
+          [lindex $arrivals 0] [balance_mean $balance_pins] [lindex $arrivals end]]
+}
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 # The tree builder balances the clock gates' inputs against the ungated

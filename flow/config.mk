@@ -126,6 +126,14 @@ export CLOCK_TREE_CELL   ?= BUFx12_ASAP7_75t_SL
 export CLOCK_ROOT_CELL   ?= BUFx16f_ASAP7_75t_SL
 # Gates that drive one or two cells, and gates that drive more
 export CLOCK_GATE_CELLS  ?= ICGx5p33DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+# Tree cells are resized after the tree for equal arrival (clock.tcl). A
+# size is not taken whose output slew at the slow corner, on the placement
+# estimate, exceeds CLOCK_BALANCE_SLEW, or CLOCK_BALANCE_SINK_SLEW at clock
+# pins, which read up to 11 ps more once routed. A cell whose pins' mean
+# arrival is within CLOCK_BALANCE_TOLERANCE of all pins' mean stays. In ps.
+export CLOCK_BALANCE_SLEW      ?= 50
+export CLOCK_BALANCE_SINK_SLEW ?= 40
+export CLOCK_BALANCE_TOLERANCE ?= 2
 # The structured tree leaves registers up to 30 ps early against the mean
 # arrival that the port budgets count from, so the repairs after the tree
 # and at global route keep 30 ps of setup (22 ps at global route without)

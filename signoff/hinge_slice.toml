@@ -111,8 +111,16 @@ name      = "ring_clk"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
+# rst_n reaches m_axis_tvalid through a gate, so it has a clk budget from
+# the mean arrival; ring_rst_n is bounded by set_max_delay alone
 [[timing.port]]
-name      = "*rst_n"
+name      = "rst_n"
+input_ns  = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ring_rst_n"
 input_ns  = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0

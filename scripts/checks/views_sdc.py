@@ -107,7 +107,10 @@ def main():
             options = re.sub(r"-reference_pin \[get_pins \{[^}]+\}\]|-add_delay", "", found.group(3)).split()
             if "-reference_pin" in found.group(3) and not reference:
                 problems.append(f"a reference pin remains: {command}")
-            keys[(found.group(1), found.group(4), " ".join(options))] = float(found.group(2))
+            # A delay written without -min or -max holds for both sides
+            sides = [[]] if "-min" in options or "-max" in options else [["-min"], ["-max"]]
+            for side in sides:
+                keys[(found.group(1), found.group(4), " ".join(options + side))] = float(found.group(2))
         return keys
     problems = []
     flow_delays = delays(flow_constraints, True)
