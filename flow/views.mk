@@ -135,7 +135,8 @@ VIEWS_SDC_CHECKS     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CO
 VIEWS_CHECKS         = views-lef-check $(VIEWS_LIBERTY_CHECKS) $(VIEWS_MIN_CHECKS) $(VIEWS_SDC_CHECKS)
 
 .PHONY: views-check views-check-bad views-lef-check $(VIEWS_LIBERTY_CHECKS) $(VIEWS_MIN_CHECKS) $(VIEWS_SDC_CHECKS) \
-        views-lef-check-bad views-liberty-check-bad views-liberty-min-check-bad views-sdc-check-bad
+        views-lef-check-bad views-liberty-check-bad views-liberty-min-check-bad views-liberty-comb-check-bad \
+        views-sdc-check-bad
 
 views-check:
 	@failed=0; \
@@ -225,10 +226,11 @@ VIEWS_BAD = $(VIEWS_WORK)/bad
 
 views-check-bad:
 	@missed=0; \
-	for check in views-lef-check-bad views-liberty-check-bad views-liberty-min-check-bad views-sdc-check-bad; do \
+	for check in views-lef-check-bad views-liberty-check-bad views-liberty-min-check-bad views-liberty-comb-check-bad \
+	             views-sdc-check-bad; do \
 	  $(MAKE) --no-print-directory $$check || { missed=$$((missed + 1)); echo "$$check: the fault was not found"; }; \
 	done; \
-	echo "view checks on bad inputs: $$missed of 4 missed their fault"; \
+	echo "view checks on bad inputs: $$missed of 5 missed their fault"; \
 	test $$missed -eq 0
 
 # s_axis_tdata[0] moved from the west edge to the east edge
@@ -251,6 +253,13 @@ views-liberty-min-check-bad:
 	python3 tests/cases/views/shift_arc.py $(VIEWS_DIR)/$(VIEWS_TOP)_SS_min.lib $(VIEWS_BAD)/$(VIEWS_TOP)_SS_min.lib 'm_axis_tdata[0]' rising_edge 10
 	! $(MAKE) --no-print-directory views-liberty-min-check-SS VIEWS_MIN_CHECKED=$(VIEWS_BAD)/$(VIEWS_TOP)_SS_min.lib VIEWS_CHECKS_WORK=$(VIEWS_BAD)
 	grep -q '^FAIL views_liberty_SS_min_clock_to_output' $(VIEWS_BAD)/views_liberty_SS_min.log
+
+# The SS minimum view with the late arc from rst_n to m_axis_tvalid: the
+# corner's view itself in place of the minimum one
+views-liberty-comb-check-bad:
+	mkdir -p $(VIEWS_BAD)
+	! $(MAKE) --no-print-directory views-liberty-min-check-SS VIEWS_MIN_CHECKED=$(VIEWS_DIR)/$(VIEWS_TOP)_SS.lib VIEWS_CHECKS_WORK=$(VIEWS_BAD)
+	grep -q '^FAIL views_liberty_SS_min_combinational' $(VIEWS_BAD)/views_liberty_SS_min.log
 
 # The functional SS constraints with one port name that matches nothing
 views-sdc-check-bad:

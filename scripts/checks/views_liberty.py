@@ -8,19 +8,26 @@
 # and hold. A view holds one clock-to-output table an edge: the corner's
 # view the late one (write_timing_model keeps no early one), judged on
 # output setup, and the minimum view (min) the early one, judged on output
-# hold. The other output slacks are printed and not judged.
+# hold. The other output slacks are printed and not judged. An input whose
+# only timed path is a combinational arc to an output (rst_n, through the
+# gate on m_axis_tvalid) is judged like an output: on setup in the
+# corner's view, whose arc is the late one, and on hold in the minimum
+# view, whose arc is the early one.
 
 import csv
 import sys
 
 BOUND = 3.0
 CLOCKS = ("clk", "ring_clk")
+COMBINATIONAL = ("rst_n",)
 JUDGED = {
     "setup": ("input", ("max_rise", "max_fall")),
     "hold": ("input", ("min_rise", "min_fall")),
     "clock_to_output": ("output", ("max_rise", "max_fall")),
+    "combinational": ("combinational", ("max_rise", "max_fall")),
 }
-JUDGED_MIN = dict(JUDGED, clock_to_output=("output", ("min_rise", "min_fall")))
+JUDGED_MIN = dict(JUDGED, clock_to_output=("output", ("min_rise", "min_fall")),
+                  combinational=("combinational", ("min_rise", "min_fall")))
 
 
 def cannot(corner, message):
@@ -68,10 +75,15 @@ def main():
     else:
         print(f"PASS views_liberty_{corner}_ports {len(flat)} ports in both")
 
+    missing = [port for port in COMBINATIONAL if flat.get(port, ("",))[0] != "input"]
+    if missing:
+        cannot(corner, f"no input {', '.join(missing)} in {flat_path}")
     for name, (direction, keys) in judged.items():
         gaps = []
         faults = []
         for port, (kind, slacks) in sorted(flat.items()):
+            if port in COMBINATIONAL:
+                kind = "combinational"
             if kind != direction or port in CLOCKS or port not in model:
                 continue
             for key in keys:
@@ -102,13 +114,14 @@ def main():
     # The output slacks of the other edge, printed only
     other, which = (("max_rise", "max_fall"), "setup") if minimum else (("min_rise", "min_fall"), "hold")
     gaps = [(abs(model[port][1][key] - slacks[key]), model[port][1][key] - slacks[key], port, key.split("_")[1])
-            for port, (kind, slacks) in flat.items() if kind == "output" and port in model
+            for port, (kind, slacks) in flat.items() if (kind == "output" or port in COMBINATIONAL) and port in model
             for key in other if slacks[key] != float("inf")]
     if gaps:
         worst = max(gaps)
         edge = "early" if minimum else "late"
         print(f"NOTE views_liberty_{corner}_output_{which} view slack minus flat up to {worst[1]:+.2f} ps "
-              f"at {worst[2]} {worst[3]}, not judged, since this view's clock-to-output is the {edge} one")
+              f"at {worst[2]} {worst[3]}, not judged, since this view's clock-to-output and combinational "
+              f"arcs are the {edge} ones")
     return 1 if failed else 0
 
 

@@ -9,10 +9,11 @@
 #   LIBRARY     its library name
 #
 # write_timing_model keeps one clock-to-output table an edge, from the late
-# delays. OUT is VIEW with each output's clock-to-output and output
-# transition tables taken from EARLY_VIEW, which times the block on the
-# early delays. Input setup and hold arcs stay as in VIEW, since a hold
-# constraint counts the late capture clock against the early data.
+# delays, and one table for each combinational arc. OUT is VIEW with each
+# output's clock-to-output, combinational and output transition tables
+# taken from EARLY_VIEW, which times the block on the early delays. Input
+# setup and hold arcs stay as in VIEW, since a hold constraint counts the
+# late capture clock against the early data.
 
 import re
 import sys
@@ -23,7 +24,7 @@ TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+);")
 TABLE = re.compile(r"^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(")
 NUMBERS = re.compile(r'^\s*(index_1|index_2|values)\("([^"]*)"\);\s*$')
 LIBRARY = re.compile(r"^library \((\S+)\) \{$")
-EDGES = ("rising_edge", "falling_edge")
+EDGES = ("rising_edge", "falling_edge", "combinational")
 
 
 def fail(message):
@@ -74,10 +75,10 @@ def main():
     late = tables(late_lines)
     early = tables(early_lines)
     if not late:
-        fail(f"{view} holds no clock-to-output table")
+        fail(f"{view} holds no clock-to-output or combinational table")
     if set(late) != set(early):
         missing = sorted(set(late) ^ set(early))
-        fail(f"the views differ in their clock-to-output tables, e.g. {missing[0]}")
+        fail(f"the views differ in their clock-to-output or combinational tables, e.g. {missing[0]}")
 
     replaced = 0
     pins = set()
@@ -96,7 +97,8 @@ def main():
     late_lines[0] = f"library ({library}) {{"
     with open(out, "w") as target:
         target.write("\n".join(late_lines) + "\n")
-    print(f"views: wrote {out}, {replaced} clock-to-output and transition tables of {len(pins)} outputs from the early delays")
+    print(f"views: wrote {out}, {replaced} clock-to-output, combinational and transition tables of {len(pins)} outputs "
+          f"from the early delays")
 
 
 if __name__ == "__main__":
