@@ -14,7 +14,7 @@
 
 set block [ord::get_db_block]
 
-foreach name {CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_FANOUT CLOCK_DIST_FANOUT
+foreach name {CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_FANOUT CLOCK_DIST_FANOUT CLOCK_DIST2_FANOUT
               CLOCK_GROUP_SPAN CLOCK_TRUNK_STEP CLOCK_LEAF_CELL CLOCK_SRAM_CELL
               CLOCK_TREE_CELL CLOCK_ROOT_CELL CLOCK_GATE_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -31,6 +31,7 @@ set sram_cell   $::env(CLOCK_SRAM_CELL)
 set gate_cells  $::env(CLOCK_GATE_CELLS)
 set gate_fanout $::env(CLOCK_GATE_FANOUT)
 set dist_fanout $::env(CLOCK_DIST_FANOUT)
+set dist2_fanout $::env(CLOCK_DIST2_FANOUT)
 set trunk_step  [ord::microns_to_dbu $::env(CLOCK_TRUNK_STEP)]
 set tree_cell   $::env(CLOCK_TREE_CELL)
 set root_cell   $::env(CLOCK_ROOT_CELL)
@@ -319,7 +320,7 @@ foreach group [groups_of $free_leaves $gate_fanout $group_span] {
 # Distribution, root and trunk
 # ----------------------------------------------------------------------------
 set level2 {}
-foreach group [groups_of $level_gates $dist_fanout $group_span] {
+foreach group [groups_of $level_gates $dist2_fanout $group_span] {
   set buffer [clock_buffer $root_cell [next_name dist2] [centre $group]]
   hang $buffer $group
   lappend level2 [inst_node $buffer]

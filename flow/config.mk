@@ -118,6 +118,8 @@ export CLOCK_LEAF_SINKS  ?= 24
 export CLOCK_LEAF_SPAN   ?= 30
 export CLOCK_GATE_FANOUT ?= 8
 export CLOCK_DIST_FANOUT ?= 8
+# Level 2 buffers drive fewer, so that the heaviest one is not the latest
+export CLOCK_DIST2_FANOUT ?= 6
 export CLOCK_GROUP_SPAN  ?= 50
 export CLOCK_TRUNK_STEP  ?= 60
 export CLOCK_LEAF_CELL   ?= BUFx12_ASAP7_75t_SL
