@@ -49,7 +49,7 @@ scan-shift-bad:
 	  $(CHECKS_OPENROAD) tests/cases/scan_shift/scan_enable_low.tcl
 	! CHECKS_CORES=$(CHECKS_CORES) python3 scripts/checks/scan_shift.py $(CHECKS_DIR)/scan_shift_bad/bad.odb $(CHECKS_DIR)/scan_shift_bad 2>&1 \
 	  | tee $(CHECKS_DIR)/scan_shift_bad.log
-	grep -q '^FAIL scan_shift' $(CHECKS_DIR)/scan_shift_bad.log
+	grep -q '^FAIL scan_shift_[0-9]' $(CHECKS_DIR)/scan_shift_bad.log
 
 # ============================================================================
 # SLVT share
