@@ -96,9 +96,9 @@ T1      medium   The root drives eight level 1 buffers over      None in the tre
                  1 inputs see 111 to 130 ps of slew at SS. The   load but raised the mean or the spread at the
                  constraints set no clock path slew limit, so    tree step. Sign-off holds register clock pins to
                  only the clock pins are judged.                 60 ps at TT.
-T2      medium   Equal cell counts do not balance wire. The far  Balance by sizing toward the median stage delay  Run 15: clk arrival spread at SS, hold at FF in
-                 level 1 boxes arrive 37 to 49 ps after the near of each level was tried and did not narrow the   both modes, hold buffers per step
-                 ones, and a scan hop across two boxes reads     spread. The hold repair buffers such hops.
+T2      medium   Equal cell counts do not balance wire. The far  Each tree cell is sized toward the mean arrival  Run 26: clk arrival spread at SS, hold at FF in
+                 level 1 boxes arrive 37 to 49 ps after the near of all pins at the tree step. The hold repair    both modes, hold buffers per step
+                 ones, and a scan hop across two boxes reads     buffers the remaining hops.
                  -19.8 ps of hold at FF.
 T3      medium   The SRAM clock pins arrive with their           None. Clocked ahead of the registers by the tree Run 15: SRAM input hold and read setup
                  registers, so every active SRAM input starts at builder, the macros cost thousands of hold       (``release_paths.tcl``)
@@ -114,7 +114,7 @@ T5      low      Two trunk buffers 60 um apart reach 120 um, so  The specificati
 
 Release 1.2 is run 17, a clean ``make signoff`` whose final database is
 byte-equal to run 15's, so each covering run above holds for release 1.2.
-Release 1.3 (run 23) changes the RTL and the placement. Its SRAM clock
-pins, which T1 covers, read at most 48.9 ps at SS, under release 1.2's
-60 ps; its tree spreads 65.8 ps from earliest to latest pin at SS, over
-release 1.2's 60 ps, which is an open item.
+Release 1.4 (run 26) changes the constraints and the tree step. Its SRAM
+clock pins, which T1 covers, read at most 46.5 ps at SS. Its tree, which
+T2 covers, spreads 61.7 ps from earliest to latest pin at SS, over release
+1.2's 60 ps, which is an open item.

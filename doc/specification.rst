@@ -469,8 +469,9 @@ Every cell of the tree is placed at the centre of the box of what it drives
 and is then legalized. Groups are formed by halving a set of sinks along
 the longer side of its box until each part holds at most the given count
 and its width plus height is within the given span. The levels are built
-from the sinks upward, as listed below. All tree buffers and gates are
-SLVT.
+from the sinks upward, as listed below, with the sizes given there; the
+clock step then resizes them, as described below. All tree buffers and gates
+are SLVT.
 
 ================== ================= ========================================================
 Level              Cell              Drives
@@ -484,7 +485,7 @@ Clock gate         ICGx5p33DC        one or two leaves, when the gate is not rai
                    ICGx8DC           more leaves, or middle buffers
 Stand-in           BUFx12            at most 8 ungated or SRAM leaves within a 50 um span,
                                      in place of a gate
-Distribution 2     BUFx16f           at most 8 gates or stand-ins within a 50 um span
+Distribution 2     BUFx16f           at most 6 gates or stand-ins within a 50 um span
 Distribution 1     BUFx16f           at most 8 level 2 buffers and raised gates within a
                                      100 um span
 Root               BUFx16f           the level 1 buffers, from the centre of their box
@@ -506,17 +507,13 @@ The global router keeps only the clock nets that drive no clock pin on
 M4 to M7, so the leaf nets are routed on M2 and M3. The lane 0
 coefficient macro's nearest legal site lies east of the lane 1 macro, and
 in release 1.2 its leaf net on M2 read 80.3 ps of slew at SS (run 17), over
-the 60 ps aimed at. In release 1.3 every SRAM clock pin reads at most
-48.9 ps at SS and the lane 0 coefficient macro 46.0 ps (run 23), with the
+the 60 ps aimed at. In release 1.4 every SRAM clock pin reads at most
+46.5 ps at SS and the lane 0 coefficient macro 45.0 ps (run 26), with the
 default rule on the SRAM leaf nets. Two wider rules were tried on release
 1.2's placement: double width and spacing on every layer ended detailed
 routing with 3 violations at the lane 0 macro's pins (run 16), and double
 width on M2 and M3 routed clean but left signal nets 9 nm from the wide
 wires after the ECO (run 19).
-
-In release 1.3 the tree spreads 65.8 ps from its earliest to its latest
-pin at SS (run 23), over the 60 ps that release 1.2 aimed at, with a mean
-of 232.2 ps.
 
 The tree uses SLVT cells because its delay is derated by 5% on every part
 that two registers do not share. They add about 770 cells, or 1.6 points,
@@ -526,35 +523,44 @@ macro is clocked at the level of the registers around it. The SRAM inputs
 then need hold buffers, as in release 1.1, because the macros' hold is
 50 ps at every corner.
 
-The remaining skew comes from wire length at the distribution levels,
-since the level 1 boxes lie at different distances from the root. Sizing
-each cell toward the median stage delay of its level, and an H over a grid
-of regions at the top, were both tried at the tree step and neither
-narrowed the spread (run record of run 15). The hold
-repair covers the hops between boxes.
+The clock step resizes the tree's cells after the tree is built, because
+equal cell counts do not give equal loads. Each distribution buffer, clock
+gate, stand-in, middle buffer and leaf buffer (the SRAM leaves excepted)
+takes the size at which the mean arrival of the clock pins below it comes
+nearest the mean of all ``clk`` pins at SS on the placement estimate, as
+that mean was before any change. The levels are sized from the root down,
+and then once more. The sizes come from two ladders, BUFx2 to BUFx16f and
+ICGx2p67DC to ICGx8DC. BUFx24 is left out, since it is slower than BUFx16f
+at every load of this tree. No size is taken whose output slew exceeds
+50 ps, or 40 ps at the clock pins that a leaf drives, on the estimate
+(``CLOCK_BALANCE_SLEW``, ``CLOCK_BALANCE_SINK_SLEW``), and a cell within
+2 ps of the mean stays. What remains is set by wire: a light branch cannot
+be slowed below the weakest size, and the branches farthest from the root
+are late at the strongest. The hold repair covers the hops between boxes.
 
-The tree's figures at SS are below, from the tree step on release 1.1's
-placed database (placement estimates) and from the final layout of run 17
-(release 1.2, byte-equal to run 15's) with sign-off's extraction. Release
-1.1 reads 388 ps at its tree step and 357 ps extracted on the same
-measure.
+The tree's figures at SS are below, from the tree step of run 26
+(placement estimates) and from its final layout with sign-off's
+extraction, measured over the 7,393 register and 13 SRAM clock pins.
 
 =================================== =================== =====================
-Figure at SS                        Tree step estimate  Run 17, extracted
+Figure at SS                        Tree step estimate  Run 26, extracted
 =================================== =================== =====================
-Mean late arrival, clk              255.2 ps            248.9 ps
-Max minus min, clk                  62.9 ps             56.5 ps
-SRAM clock pin slew                 at most 60.4 ps     at most 80.3 ps
-Tree buffers, gates                 659, 105            659, 105
+Mean late arrival, clk              250.7 ps            245.4 ps
+Max minus min, clk                  54.8 ps             61.7 ps
+Max minus min, register pins        54.8 ps             59.5 ps
+SRAM clock pin slew                 at most 60.5 ps     at most 46.5 ps
+Tree buffers, gates                 599, 105            599, 105
 Delay cells, dummy loads            0, 0                0, 0
-Hold buffers at the tree step       732 (1,365 in 1.1)  732
-Setup WNS at global route           +50.9 ps (+23.6)    +53.0 ps at sign-off
+Hold buffers at the tree step       609                 609
+Setup WNS at global route           +75.2 ps            +99.3 ps at sign-off
 =================================== =================== =====================
 
-At TT and FF run 17 reads 198.2 and 172.8 ps mean, with 54.1 and 55.4 ps
-from min to max. Sign-off's clock arrival, the mean over the register pins
-of the centre of the early and late arrival, is 229.7 ps at SS (332.8 ps
-in release 1.1).
+The SRAM clock pins arrive late on the extracted layout (241.1 to
+275.2 ps), and the odd delay-line macro is the latest pin, because the SRAM
+leaves keep their BUFx24 and take no part in the sizing. At TT and FF run 26
+reads 193.7 and 167.3 ps mean, with 61.8 and 62.3 ps from min to max.
+Sign-off's clock arrival, the mean over the register pins of the centre of
+the early and late arrival, is 226.2 ps at SS.
 
 The registers of a light branch arrive up to 30 ps before the mean arrival
 that the port budgets count from, which takes that much from a port path.
@@ -712,9 +718,9 @@ last hold stage                      10 ps    The 6 ps for a top, and 4 ps for r
 The last hold stage works on the routed and extracted database. It puts a
 ``BUFx2_ASAP7_75t_R`` beside each endpoint pin under its margin that has more
 than 60 ps of setup slack, keeps the clock wires and routes every other net
-again. In run 22 it found 21 endpoints under 10 ps, the worst at +2.98 ps,
-and buffered them; in run 23, after the DRC stage, sign-off read +8.56 ps at
-FF in both modes. The project's check ``hold-reserve`` times the final
+again. In run 26 it found 3 endpoints under 10 ps, the worst at +9.26 ps,
+and buffered them; after the DRC stage, sign-off read +9.85 ps at FF in
+both modes. The project's check ``hold-reserve`` times the final
 database at FF in each mode with sign-off's extraction and fails under
 6 ps.
 

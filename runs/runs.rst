@@ -53,4 +53,9 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 21   a39ade4                hold s-o     +106.4   0.00      +2.6      0          1      7,352      r21
 22   a39ade4                hold s-o     +105.3   0.00      +9.9      0          1      7,353      r21
 23   a39ade4                hold s-o     +103.5   0.00      +8.6      0          0      7,353      r21
+25   a39ade4                clock tree   +75.5    0.00      -1.4      -          -      -          r25
+25   a39ade4                final report +88.5    0.00      -2.2      0          -      7,205      r25
+26   a39ade4                clock tree   +75.5    0.00      +3.8      -          -      -          r25
+26   a39ade4                final report +96.4    0.00      -10.3     0          -      7,195      r25
+26   a39ade4                hold s-o     +99.3    0.00      +9.85     0          0      7,358      r25
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
