@@ -18,34 +18,38 @@ edges. Its function and register map are given in the specification,
 *Hinge-MCE slice interface*. This datasheet gives what the top needs to
 place, supply, clock and time the slice.
 
-This is release 1.3 of the slice. It drives ``m_axis_tvalid`` low while
-``rst_n`` is low (section 6), and keeps 6 ps of hold at FF for a top's flat
-timing. Its figures are from run 23, whose final database is run 21's flow
-of commit 234f9e9 up to the timing ECO, then the last hold stage and the
-DRC stage of the project's present flow, each restarted from the stage that
-changed (run record ``runs/r21_release_1_3.rst``). Sign-off of that
-database gave SIGNOFF PASS with 27 checks passed, and the release run
-SIGNOFF PASS with 29. The hand-off views passed their LEF and Liberty
-checks; their constraints fail one path (section 9). The project's seven
-checks passed. Every figure named run 23 was read from run 23's own
-reports and logs or measured again on its database. Releases 1.2 (run 17)
-and 1.1 (run 14) can still be built from commits 5038794 and d31f19f. The
-state of the run 23 database is summarized below.
+This is release 1.4 of the slice. It drives ``m_axis_tvalid`` low while
+``rst_n`` is low (section 6), times ``rst_n`` as a clk input (section 2),
+and keeps 6 ps of hold at FF for a top's flat timing. Its figures are from
+run 26, one ``make signoff`` of commit 4507797 from a clean checkout at 8
+threads (run record ``runs/r25_release_1_4.rst``). Its sign-off passed 27
+checks and failed only the record, since the new reset bound excepts 228
+endpoints where release 1.3 excepted 232. ``signoff run --record`` on the
+same final database gave SIGNOFF PASS with 28 checks passed, and the
+release run SIGNOFF PASS with 29. The hand-off views passed their LEF check,
+their six constraints checks and both Liberty checks at SS. Both Liberty
+views at FF fail their setup check at one input (section 9). Six of the
+project's seven checks passed in the run. The scan shift simulation could
+not run for want of models of three clock gate sizes; with the models
+added it passes on run 26's final database (section 7). Every figure named run 26 was read from run 26's own
+reports and logs or measured again on its database. Releases 1.3 (run 23),
+1.2 (run 17) and 1.1 (run 14) can still be built from commits 09f9207,
+5038794 and d31f19f. The state of the run 26 database is summarized below.
 
 =============================== ====================================== =============================================
-Item                            Run 23                                 Note
+Item                            Run 26                                 Note
 =============================== ====================================== =============================================
-Setup WNS, SS, func             +103.5 ps                              limit 0
-Hold WNS, FF, func and shift    +8.56 ps                               at a hop into a fading coefficient register
-Port skew, clk, SS              22.8 ps                                limit 47.05 ps
-Static drop, VDD / VSS          2.20% / 1.58%                          limit 3% (section 4)
-Power, TT, workload             78.9 mW                                estimate, see section 9
-Placed cells, cell area         49,306, 7,353 um2                      TAPS = 8
+Setup WNS, SS, func             +99.3 ps                               limit 0
+Hold WNS, FF, func and shift    +9.85 ps                               at a hop into a refresh control register
+Port skew, clk, SS              14.4 ps                                limit 47.05 ps
+Static drop, VDD / VSS          2.20% / 1.68%                          limit 3% (section 4)
+Power, TT, workload             78.5 mW                                estimate, see section 9
+Placed cells, cell area         49,570, 7,358 um2                      TAPS = 8
 =============================== ====================================== =============================================
 
-Hold inside the slice is +8.56 ps at FF in run 23, in both modes, at the
-hop from ``u_config_regs.g_tap[6].g_biquad[4].coefficient_value[8]`` into
-the D pin of ``u_fading_gen.coefficients[552]``. A top that times the slice
+Hold inside the slice is +9.85 ps at FF in run 26, in both modes, at the
+hop from ``u_config_regs.g_tap[3].delay_value[7]`` into the D pin of
+``u_refresh_ctrl.pass_delays[34]``. A top that times the slice
 flat reads a block's internal hold 4 to 6 ps worse than the block does
 alone, and the slice keeps 6 ps for it (specification, section 6.5). A top
 should still time hold at FF flat through the slice's netlist and
@@ -60,10 +64,11 @@ are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
 from the edge of its clock as it arrives, on average, at the slice's own
 registers (section 3). The positions are pin centres in the slice's own
 coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
-as placed in run 23. The west and east pins stand where they stood in
-release 1.2; of the north pins only ``clk`` stands where it stood. The pin placer chooses them in every run
+as placed in run 26. Every pin stands where it stood in release 1.3. The
+west and east pins also stand where they stood in release 1.2, and of the
+north pins only ``clk`` does. The pin placer chooses them in every run
 within the spans that ``flow/pins.tcl`` sets (west y 87.08 to 108.81, east
-y 1.08 to 108.81, north x 102.68 to 216.54), so the release's LEF (run 23)
+y 1.08 to 108.81, north x 102.68 to 216.54), so the release's LEF (run 26)
 is the reference. Buses keep bit order on
 the west and east edges, bit 0 to the south, at a 0.096 um pitch. The ports
 are listed in the following table.
@@ -73,8 +78,8 @@ Port                Dir   Side   Layer  Position (um)         Clock      Delay m
 =================== ===== ====== ====== ===================== ========== ================= =======
 ``clk``             in    north  M5     x 178.09              -          -                 -
 ``ring_clk``        in    north  M5     x 112.33              -          -                 -
-``rst_n``           in    north  M5     x 134.22              clk        0, see below      -
-``ring_rst_n``      in    north  M5     x 106.09              ring_clk   0, see below      -
+``rst_n``           in    north  M5     x 134.22              clk        100 / 0           -
+``ring_rst_n``      in    north  M5     x 106.09              ring_clk   0 at the source   -
 ``s_axis_tvalid``   in    west   M4     y 90.25               clk        380 / 0           -
 ``s_axis_tdata``    in    west   M4     y 90.35 to 99.47      clk        380 / 0           -
 ``m_axis_tvalid``   out   east   M4     y 20.36               clk        470 / 0           10
@@ -91,18 +96,23 @@ Port                Dir   Side   Layer  Position (um)         Clock      Delay m
 =================== ===== ====== ====== ===================== ========== ================= =======
 
 The signal pins are 0.084 um deep into the outline and 0.024 um wide. The
-ring pins are not in bit order. The scan pins are in bit order in run 23,
+ring pins are not in bit order. The scan pins are in bit order in run 26,
 but the pin placer does not keep them so. The scan ports keep the same
 budgets in both modes, and the stream and ring ports keep their functional
 budgets in scan shift.
 
-The resets are asynchronous. Each is given an input delay of 0 against its
-own clock's source, a maximum delay of 941 ps from the pin without clock
-latency, and no hold check, so the top may drive them from any clock or
-none. ``rst_n`` also reaches ``m_axis_tvalid`` through an AND gate, so the
-port falls with the pin, and the Liberty views carry that combinational
-arc. The same 941 ps bound, less the port's 470 ps output budget, holds
-that path: sign-off reads +232.5 ps of slack on it at SS in run 23. ``scan_en`` is held by case analysis in
+The resets are asynchronous at the pins, and each enters a two-flop
+synchronizer in both clock domains. From either pin to the synchronizers'
+first stages a maximum delay of 941 ps holds, without clock latency and with
+no hold check. ``ring_rst_n`` has an input delay of 0 against ring_clk's
+source, so the top may drive it from any clock or none. ``rst_n`` also
+reaches ``m_axis_tvalid`` through an AND gate, so the port falls with the
+pin, and the Liberty views carry that combinational arc. A top drives
+``rst_n`` from a clk register: its budget is 100 / 0 ps from the mean clock
+arrival, like the stream inputs, and the path through the gate is timed as a
+clk path, for setup and hold, against the output budget of
+``m_axis_tvalid``. Sign-off reads +106.6 ps of setup slack on that path at
+SS in run 26. ``scan_en`` is held by case analysis in
 both modes (0 in functional, 1 in shift) and is not timed, so it must change
 only while the scan clocks are stopped.
 
@@ -112,23 +122,25 @@ only while the scan clocks are stopped.
 Both clock trees are built inside the slice from its pin. The tree of clk
 is the structured tree of the specification (section 6.2.1), which reaches
 every register and SRAM clock pin through the same number of cells, without
-delay cells or dummy loads. The tree of ring_clk is the tree builder's. The
+delay cells or dummy loads. After building it, the clock step resizes its
+cells for equal arrival. The tree of ring_clk is the tree builder's. The
 insertion delay of each tree is the mean arrival at its register clock
 pins, measured from the slice's clock pin with ``BUFx4_ASAP7_75t_R``
 driving it. Port skew is the largest distance of a register on a port path
-from that mean. The figures are sign-off's, from run 23. SRAM clock pins
+from that mean. The figures are sign-off's, from run 26. SRAM clock pins
 are not among the register pins counted.
 
 ========== =========== ========= ============ ======== ============ ===========================
 Clock      Period      Reg pins  SS mean, ps  TT, ps   FF mean, ps  Port skew SS / FF, ps
 ========== =========== ========= ============ ======== ============ ===========================
-clk        941 ps      7,393     213.8        169.0    146.6        22.8 / 17.2 (256 registers)
-ring_clk   5 ns        583       110.7        81.0     64.6         6.1 / 3.7 (84 registers)
+clk        941 ps      7,393     226.2        178.9    154.7        14.4 / 16.5 (256 registers)
+ring_clk   5 ns        583       111.2        81.6     65.2         7.9 / 4.9 (84 registers)
 ========== =========== ========= ============ ======== ============ ===========================
 
-Release 1.2 (run 17) had a mean of 229.7 ps at SS, 183.1 ps at TT and
-159.7 ps at FF on clk, and release 1.1 (run 14), with the tree builder's
-tree, 332.8, 243.7 and 194.3 ps.
+Release 1.3 (run 23) had a mean of 213.8 ps at SS, 169.0 ps at TT and
+146.6 ps at FF on clk, release 1.2 (run 17) 229.7, 183.1 and 159.7 ps, and
+release 1.1 (run 14), with the tree builder's tree, 332.8, 243.7 and
+194.3 ps.
 
 The port skew limits are 5% of the period, 47.05 ps on clk and 250 ps on
 ring_clk. In scan shift both clocks run at 10 ns from one tester clock and
@@ -138,14 +150,14 @@ together, which reads higher. The port budgets count from the mean given
 here.
 
 Every port register of both clocks is within the limit. The worst on clk
-is ``u_fading_gen.clear_address[5]``, 22.8 ps after the mean at SS.
+is ``g_lane[0].u_lane.input_data[18]``, 14.4 ps after the mean at SS.
 
 The port budgets of section 2 count from the mean arrival, so the top must
 balance its clock tree against the slice as a sink whose insertion delay is
-that mean, 213.8 ps at SS and 146.6 ps at FF on clk in run 23. A top that
-was balanced against the means of release 1.2 must be balanced again,
-because the slice's registers now see their clk edge 15.9 ps sooner after
-the pin at SS and 13.1 ps sooner at FF. The registers of the
+that mean, 226.2 ps at SS and 154.7 ps at FF on clk in run 26. A top that
+was balanced against the means of release 1.3 must be balanced again,
+because the slice's registers now see their clk edge 12.4 ps later at SS
+and 8.1 ps later at FF. The registers of the
 sample-interface block that launch ``s_axis`` and those of the RF output
 block that capture ``m_axis`` must see their clk edge at the same time as
 the slice's registers do. The ring runs from slice to slice, so with the
@@ -155,12 +167,12 @@ and 8 ps hold on clk, and 150 ps setup and 8 ps hold on ring_clk. The two
 clocks are asynchronous and cross only in the slice's configuration FIFO.
 
 The clock pins of the SRAM macros are outside sign-off's clock slew check,
-which reads at most 37.4 ps at TT on the register clock pins in run 23
-against a limit of 60 ps. Measured at SS on run 23's final database with
+which reads at most 34.0 ps at TT on the register clock pins in run 26
+against a limit of 60 ps. Measured at SS on run 26's final database with
 sign-off's extraction and the views' SDC (``scripts/runs/clock_pins.tcl``),
-every SRAM clock pin sees at most 48.9 ps of slew (the even fading-state
+every SRAM clock pin sees at most 46.5 ps of slew (the even fading-state
 macro), and the lane 0 coefficient macro, 80.3 ps in release 1.2, sees
-44.8 ps (``wclk``) and 46.0 ps (``rclk``). The macros have a typical
+43.8 ps (``wclk``) and 45.0 ps (``rclk``). The macros have a typical
 Liberty model only, so the effect of this slew on their timing is an
 estimate.
 
@@ -206,19 +218,20 @@ chip-level budget. The table below gives that share for a chip-level
 budget of 3% per rail, the same figure as the slice's own limit.
 
 ====== ======================= ============================= =================================================
-Rail   Run 23                  Share of a 3% chip budget     Worst point (x, y um)
+Rail   Run 26                  Share of a 3% chip budget     Worst point (x, y um)
 ====== ======================= ============================= =================================================
 VDD    2.20% (15.4 mV)         73%                           lane 2 coefficient macro (46.7, 15.0)
-VSS    1.58% (11.1 mV)         53%                           ``clkleaf_484``, a clock leaf buffer (66.2, 60.5)
+VSS    1.68% (11.8 mV)         56%                           ``clkleaf_487``, a clock leaf buffer (66.2, 60.5)
 ====== ======================= ============================= =================================================
 
-Run 23 was made on the committed grid, with the M5 straps at 5.4 um. The
+Run 26 was made on the committed grid, with the M5 straps at 5.4 um. The
 worst point of VDD lies inside a coefficient macro, where the figure rests
 on the 3 mW assumed for each macro. That of VSS is the BUFx24 leaf buffer
 that drives the clock pins of the lane 0 coefficient macro (section 3), at
-the same place as in release 1.2 (1.71%). A 3% chip budget leaves the top
-0.80% (5.6 mV) on VDD and 1.42% (9.9 mV) on VSS, so the chip budget still
-has to be shared out between the levels before the top's grid is sized.
+the same place as in releases 1.3 (1.58%) and 1.2 (1.71%). A 3% chip budget
+leaves the top 0.80% (5.6 mV) on VDD and 1.32% (9.2 mV) on VSS, so the chip
+budget still has to be shared out between the levels before the top's grid
+is sized.
 
 5 Placement
 ===========
@@ -296,10 +309,13 @@ discarded.
 
 The slice has eight chains, stitched after placement by
 ``flow/scan_stitch.tcl``. Every scan flop takes ``SI`` and every clock gate
-is open while ``scan_en`` is high. The chains, traced on run 23's final
-database, are given below. A hop is a QN-to-SI connection, so a chain with
-an odd number of flops shifts out the complement of what was shifted in, as
-the scan shift simulation of run 23 shows.
+is open while ``scan_en`` is high. The chains, as the stitch step reports
+them in run 26, are given below. A hop is a QN-to-SI connection, so a chain
+with an odd number of flops shifts out the complement of what was shifted
+in, as the scan shift simulation of run 26's final database shows. That
+simulation needs a model of each clock gate size, and the three that the
+resized clk tree added (``ICGx2p67DC``, ``ICGx4DC`` and ``ICGx6p67DC``) were
+modelled after the run, so it was run again on that database.
 
 ======= ======= ======================================================= ==========
 Chain   Flops   Content                                                 Output
@@ -313,10 +329,10 @@ Chain 0 opens with the ring_clk flops, so ``scan_in[0]`` is timed against
 ring_clk. The lockup latch (``scan_lockup_0``, ``DLLx1_ASAP7_75t_L`` clocked
 by ring_clk) holds the data for half a shift period where the chain passes
 to clk flops. No chain ends on a synchronizer's first stage. Shift runs at
-100 MHz on both clocks from one tester clock, with setup at +830.4 ps at SS
-in run 23. Hold at FF is met in run 23 in shift as in the functional mode,
-+8.56 ps at worst (section 1), and the hop from the lockup latch has
-+4,932.7 ps of hold at FF in shift (``scripts/runs/release_paths.tcl``).
+100 MHz on both clocks from one tester clock, with setup at +486.6 ps at SS
+in run 26. Hold at FF is met in run 26 in shift as in the functional mode,
++9.85 ps at worst (section 1), and the hop from the lockup latch has
++4,921.5 ps of hold at FF in shift (``scripts/runs/release_paths.tcl``).
 
 8 Ring
 ======
@@ -371,61 +387,65 @@ plus or minus the clock arrival at its reference register, the register
 nearest the mean of the late arrivals, at that corner. A maximum input
 delay is the budget plus the late arrival, a minimum the early arrival. A
 maximum output delay is the budget less the late arrival, a minimum the
-early arrival negated. The functional constraints of run 23's views, in ps,
+early arrival negated. The functional constraints of run 26's views, in ps,
 are given below, as ``scripts/runs/sdc_table.py`` prints them.
 
 =============================== ===================== ===================== =====================
 Item                            SS max / min          TT max / min          FF max / min
 =============================== ===================== ===================== =====================
-clk reference, late / early     233.8 / 193.8         184.6 / 153.4         158.5 / 134.6
-ring_clk reference, late/early  119.6 / 101.8         87.3 / 74.8           69.4 / 59.8
-``s_axis_*`` input              613.8 / 193.8         564.6 / 153.4         538.5 / 134.6
-``m_axis_*`` output             236.2 / -193.8        285.4 / -153.4        311.5 / -134.6
-``ring_in_*`` input             2,369.6 / 101.8       2,337.3 / 74.8        2,319.4 / 59.8
-``ring_out_*`` output           2,130.4 / -101.8      2,162.7 / -74.8       2,180.6 / -59.8
-``scan_in[0]`` input            419.6 / 101.8         387.3 / 74.8          369.4 / 59.8
-``scan_in[7:1]`` input          533.8 / 193.8         484.6 / 153.4         458.5 / 134.6
-``scan_out`` output             66.2 / -193.8         115.4 / -153.4        141.5 / -134.6
+clk reference, late / early     244.6 / 207.7         192.9 / 164.8         166.7 / 142.7
+ring_clk reference, late/early  120.2 / 102.2         87.9 / 75.3           70.1 / 60.3
+``s_axis_*`` input              624.6 / 207.7         572.9 / 164.8         546.7 / 142.7
+``m_axis_*`` output             225.4 / -207.7        277.1 / -164.8        303.3 / -142.7
+``ring_in_*`` input             2,370.2 / 102.2       2,337.9 / 75.3        2,320.1 / 60.3
+``ring_out_*`` output           2,129.8 / -102.2      2,162.1 / -75.3       2,179.9 / -60.3
+``scan_in[0]`` input            420.2 / 102.2         387.9 / 75.3          370.1 / 60.3
+``scan_in[7:1]`` input          544.6 / 207.7         492.9 / 164.8         466.7 / 142.7
+``scan_out`` output             55.4 / -207.7         107.1 / -164.8        133.3 / -142.7
 =============================== ===================== ===================== =====================
 
-The clk reference registers are
-``u_config_regs.g_tap[0].g_biquad[3].coefficient_value[9]`` (SS),
-``u_config_regs.g_tap[0].g_biquad[2].coefficient_value[6]`` (TT) and
-``u_fading_gen.feed_rows[15]`` (FF). The shift-mode files take their own
-reference register, and differ from these by at most 3.3 ps. A Liberty view is written from a copy of the functional
-constraints without driving cells, because the timing model would
-otherwise count the clock port's driver into every arc. Each view matches
-flat timing of the routed netlist with its extraction within 2.22 ps, port
-by port, in run 23. The arc from ``rst_n`` to ``m_axis_tvalid`` is
+The clk reference registers are ``u_corr_unit.re_re[6]`` (SS),
+``g_lane[0].u_lane.u_multiplier.coefficient_re_digits[17]`` (TT) and
+``u_fading_gen.coefficients[40]`` (FF). The shift-mode files take their own
+reference register, and differ from these by at most 2.2 ps. A Liberty view
+is written from a copy of the functional constraints without driving cells,
+because the timing model would otherwise count the clock port's driver into
+every arc. In run 26 the SS
+views match flat timing of the routed netlist with its extraction within
+0.01 ps, port by port. At FF the largest gap is at the falling edge of
+``s_axis_tvalid``, where both views read 3.59 ps more setup slack than flat
+timing (2.22 ps in run 23), so their setup check, which allows 3.0 ps,
+fails. A top that times ``s_axis_tvalid`` at FF with these views should
+allow for that gap. The arc from ``rst_n`` to ``m_axis_tvalid`` is
 combinational, and is anchored at the port's 10 fF like the clock-to-output
 arcs.
 
-The hand-off constraints keep the reset bound (``set_max_delay
--ignore_clock_latency 941`` from the reset pins), but give ``m_axis_tvalid``
-its output delay as a number from the clock source. The project's
-constraints give it against the reference register's clock arrival, which
-that bound sets aside. The path from ``rst_n`` to ``m_axis_tvalid`` therefore
-reads +466.3 ps at SS with the hand-off constraints and +232.5 ps with the
-project's, which sign-off uses; the views' constraints check fails on it in
-every corner and mode. A top should take the smaller figure.
+The reset bound (``set_max_delay -ignore_clock_latency 941``) ends at
+register pins, so it sets aside no output budget's reference arrival, and
+the hand-off constraints give every port the setup and hold slack that the
+project's constraints give it, in every mode and corner. The views check
+(``views_sdc_*_port_budgets``) found every port's slacks equal within
+0.002 ps in all six files in run 26.
 
-``write_timing_model`` keeps one clock-to-output table an edge, from the
-late delays, so ``hinge_slice_CORNER.lib`` serves a top's setup analysis. In
-run 23 its output hold slack read up to 74.2 ps better than flat timing at
-SS and 45.0 ps at FF. ``hinge_slice_CORNER_min.lib`` takes each output's
-clock-to-output and transition tables from a second model written on the
-early delays alone, and keeps the input arcs of the corner's view. A top
+``write_timing_model`` keeps one clock-to-output table an edge and one
+table for the combinational arc, from the late delays, so
+``hinge_slice_CORNER.lib`` serves a top's setup analysis. In
+run 26 its output hold slack read up to 74.9 ps better than flat timing at
+SS and 44.2 ps at FF. ``hinge_slice_CORNER_min.lib`` takes each output's
+clock-to-output, combinational and transition tables from a second model
+written on the early delays alone, and keeps the input arcs of the corner's
+view. A top
 reads it as the minimum library of that corner (``read_liberty -min``). Its
-output hold slacks equal flat timing within 0.01 ps at SS and FF in run 23,
+output hold slacks equal flat timing within 0.01 ps at SS and FF in run 26,
 and its input setup and hold arcs are those of the corner's view.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at every
 corner (specification, section 7), so every figure that rests on them is
 an estimate. These are the setup slack at SS of paths from the macros (at
-worst +114.6 ps in run 23, from the read data of the even fading-state
-macro), the hold slack at FF of paths into them (at worst +13.6 ps in run
-23, at a write address pin of the lane 0 coefficient macro), the macros'
-65.4 mW of the 78.9 mW, and the static drop of section 4, which assumes
+worst +105.8 ps in run 26, from the read data of the even fading-state
+macro), the hold slack at FF of paths into them (at worst +11.4 ps in run
+26, at an address pin of the odd delay-line bank), the macros' 65.4 mW of
+the 78.5 mW, and the static drop of section 4, which assumes
 3 mW for each macro. The port arcs of the Liberty views start or end at
 registers or at ``rst_n`` and pass no macro.
 
@@ -440,7 +460,7 @@ columns of 30 bits, bit 0 to the south, in flow order from west to east at
 the same x in every lane. The columns start at 40% of the lane width, at a
 2.16 um pitch with a 4.32 um gap after the multiplier output, each centred
 on its lane's stripe and clear of the tap cells. The registers get FIXED
-status, so the tools place the remaining logic around them. In run 23 it
+status, so the tools place the remaining logic around them. In run 26 it
 fixed 1,568 registers in 14 columns of 4 lanes (112 bits are absent from
 the netlist because synthesis removes them).
 
@@ -456,5 +476,5 @@ lacks one of the registers. It writes the list of placed registers to
 again in a scratch work folder and compares the two lists line by line.
 ``make lane-sites`` checks that every listed register is still on its site
 and FIXED in the final database, after clock tree synthesis and routing.
-Both passed in run 23 (1,568 registers on the same sites, and all 1,568 on
+Both passed in run 26 (1,568 registers on the same sites, and all 1,568 on
 their sites in the final database).

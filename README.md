@@ -4,46 +4,47 @@
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the final database of run 23 (release 1.3): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
+The picture shows the final database of run 26 (release 1.4): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: signed off, release 1.3.** Release 1.3 drives `m_axis_tvalid` low while `rst_n` is low, as AXI4-Stream asks of TVALID during reset (specification section 6.4), and keeps 6 ps of hold at FF for a chip top's flat timing (section 6.5). Its final database is that of run 23. Run 21 was one `make signoff` of commit 234f9e9 from a clean checkout; runs 22 and 23 restarted from its ECO database with the last hold stage reading the extraction for each corner and a new scripted DRC stage, the only flow steps that differ from 234f9e9's. Sign-off of run 23's final database (`signoff run --record`) gave SIGNOFF PASS with 27 checks passed, and the release run (`signoff run signoff/hinge_slice.toml --release`) gave SIGNOFF PASS with 29 checks passed, the lock and the record among them, from commit 5f997f5 and again with `signoff/pending` as committed in 102a329. The hand-off views failed 6 of their 11 check steps, all on one path (open items), and the project's seven checks passed. Run 24, `make eco-hold` of commit 09f9207 on a fresh clone with an empty home folder, rebuilt every database byte-equal to runs 21 to 23: synthesis, placement, tree, routing and ECO to run 21's, the last hold stage to run 22's, and the final database after the DRC stage (7c343bf0). Its sign-off was not run.
+**Status: release 1.4, signed off on run 26's final database; the `clk` spread target is open.** Release 1.4 times the path from `rst_n` through the gate on `m_axis_tvalid` as a clk path, so that the hand-off constraints carry its budget (integration datasheet, section 2), and resizes the cells of the structured tree for equal arrival (specification section 6.2.1). Run 26 is one `make signoff` of commit 4507797 from a clean checkout with an empty home folder, at 8 threads. Its sign-off passed 27 checks and failed only the record, since the new reset bound excepts 228 endpoints where release 1.3 excepted 232. `signoff run --record` on the same final database then gave SIGNOFF PASS and wrote `runs/signoff.csv`, and the release run (`signoff run signoff/hinge_slice.toml --release`) from the project's checkout at commit 3094017 with `-D flow=` set to run 26's flow folder, gave SIGNOFF PASS with 29 checks passed, the lock and the record among them. The hand-off views passed 9 of their 11 check steps, every constraints step among them, and failed the two FF Liberty steps on one setup arc (open items). The scan shift check could not run in run 26 for want of models of three new clock gate sizes; with the models added it passes on run 26's final database, and the project's other six checks passed. The tree spreads 61.7 ps at SS, over the 60 ps aimed at (open items). The landing commit differs from 4507797 in `runs/signoff.csv`, `signoff/pending`, the scan shift check's cell models and bad-input recipe, and the documents, so no clean `make signoff` of it has run.
 
-Release 1.2 is rebuilt exactly by commit 5038794, and release 1.1 by commit d31f19f.
+Release 1.3 is rebuilt exactly by `make eco-hold` of commit 09f9207 (run 24), release 1.2 by commit 5038794, and release 1.1 by commit d31f19f.
 
 ## Targets and results
 
-Run 17 is one `make signoff` of commit 5038794 from a clean checkout (release 1.2). Run 23 is run 21's flow of commit 234f9e9 to the ECO, then the last hold stage of commit 1fa9b7a and the DRC stage of commit 8b51244, each restarted from the stage that changed, at 8 threads. `runs/signoff.csv` holds sign-off's figures of run 23. The rows marked "release 1.2" hold that release's own targets.
+Run 23 is release 1.3's final database, from run 21's flow of commit 234f9e9 with its last two stages run again. Run 26 is one `make signoff` of commit 4507797 from a clean checkout at 8 threads (release 1.4). `runs/signoff.csv` holds sign-off's figures of run 26. The rows marked "release 1.2" hold that release's own targets.
 
-| Target | Specification | Run 17 (release 1.2) | Run 23 (release 1.3) |
+| Target | Specification | Run 23 (release 1.3) | Run 26 (release 1.4) |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +53.0 ps, TNS 0 | +103.5 ps, TNS 0 |
-| Hold, every corner, both modes | met, with 6 ps kept for a chip top's flat timing (section 6.5) | +5.7 ps worst (FF, a scan hop) | +8.56 ps worst (FF, a hop into the fading generator's coefficient register), both modes |
-| `m_axis_tvalid` during reset | low at every clk edge that samples `rst_n` low | high at up to three such edges | low (bench run `reset_valid`) |
-| Clock pin slew at TT | at most 60 ps | 33.4 ps | 37.4 ps |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 19.7 ps | 22.8 ps |
-| `clk` late arrival at SS, register and SRAM pins (release 1.2: mean at most 250 ps, max minus min at most 60 ps) | not bounded | 248.9 ps mean, 56.5 ps max minus min | 232.2 ps mean; 65.8 ps max minus min, over the 60 ps aimed at |
-| SRAM clock pin slew at SS (release 1.2: at most 60 ps) | Liberty's 227 ps | 80.3 ps on the lane 0 coefficient macro | at most 48.9 ps (even fading-state macro), 46.0 ps on the lane 0 coefficient macro |
-| Clock network power, workload, TT | not bounded | 4.275 mW of 78.9 mW | 4.321 mW of 78.9 mW |
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +103.5 ps, TNS 0 | +99.3 ps, TNS 0 |
+| Hold, every corner, both modes | met, with 6 ps kept for a chip top's flat timing (section 6.5) | +8.56 ps worst (FF) | +9.85 ps worst (FF, a hop into a refresh controller register), both modes |
+| `m_axis_tvalid` during reset | low at every clk edge that samples `rst_n` low | low (bench run `reset_valid`) | same |
+| Hand-off constraints | every port's budget as signed off | 6 of 11 view check steps failed (`rst_n`) | every port's setup and hold slack alike in every mode and corner (run 26) |
+| Clock pin slew at TT | at most 60 ps | 37.4 ps | 34.0 ps |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 22.8 ps | 16.5 ps |
+| `clk` late arrival at SS, register and SRAM pins (release 1.2: mean at most 250 ps, max minus min at most 60 ps) | not bounded | 232.2 ps mean, 65.8 ps max minus min | 245.4 ps mean; 61.7 ps max minus min (59.5 ps over the register pins), over the 60 ps aimed at |
+| SRAM clock pin slew at SS (release 1.2: at most 60 ps) | Liberty's 227 ps | at most 48.9 ps | at most 46.5 ps (even fading-state macro), 45.0 ps on the lane 0 coefficient macro |
+| Clock network power, workload, TT | not bounded | 4.321 mW of 78.9 mW | 3.877 mW of 78.5 mW |
 | Electrical (slew, capacitance, fanout) | Liberty's limits | met | met |
-| Static IR drop | 3% per rail | VDD 2.20%, VSS 1.71% | VDD 2.20%, VSS 1.58% |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 DRC markers in the judged rules (the deck samples 49 of 242 windows), 304,028 um | 0, 0, 303,751 um |
+| Static IR drop | 3% per rail | VDD 2.20%, VSS 1.58% | VDD 2.20%, VSS 1.68% |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 DRC markers in the judged rules (the deck samples 49 of 242 windows), 303,751 um | 0, 0, 301,872 um |
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s (bench `workload`) | same |
-| Latency, constant | at most 48 cycles | 38 cycles in every bench run | 38 cycles in every bench run |
-| Size | about 50,000 cells | 49,687 cells at synthesis, TAPS = 8; 47,650 placed, 7,246 um2 | 49,730 at synthesis; 49,306 placed, 7,353 um2 |
+| Latency, constant | at most 48 cycles | 38 cycles in every bench run | same |
+| Size | about 50,000 cells | 49,730 cells at synthesis, TAPS = 8; 49,306 placed, 7,353 um2 | 49,730 at synthesis; 49,570 placed, 7,358 um2 |
 | Outline | 2:1, 54% starting utilization | die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8%, fixed at RTL freeze | same |
-| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | same lengths, shift simulation passes |
-| SLVT share | at most 28% of cells | 10.8% | 9.9% |
-| Power, workload | not bounded | 78.9 mW | 78.9 mW |
-| Coverage | sign-off's bars | 591 of 591 lines, 199 of 199 branches (eleven bench runs) | 591 of 591, 199 of 199 (twelve bench runs) |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release run: 29 checks passed | **SIGNOFF PASS**, 27 checks and the record written; release run: 29 checks passed |
+| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | 996 to 997 flops a chain, shift simulation passes through all eight (run again with the new clock gate models) |
+| SLVT share | at most 28% of cells | 9.9% | 9.9% |
+| Power, workload | not bounded | 78.9 mW | 78.5 mW |
+| Coverage | sign-off's bars | 591 of 591 lines, 199 of 199 branches (twelve bench runs) | same |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks and the record written; release run: 29 checks passed | `make signoff`: 27 passed, record failed (excepted endpoints 228 against 232); **SIGNOFF PASS** with the record written; release run: 29 checks passed |
 
-The hold repair now adds 3,562 buffers (207 at the tree step, 1,033 at global route, 2,267 and 33 in the ECO, 22 in the last hold stage) against 1,929 in release 1.2, for 1.5% more cell area. The project's own check of the reserve (`make hold-reserve`) reads +8.56 ps at FF in the functional mode and +11.46 ps in shift.
+The hold repair adds 3,823 buffers (609 at the tree step, 157 at global route, 3,052 and 2 in the ECO, 3 in the last hold stage) against 3,562 in release 1.3. The project's own check of the reserve (`make hold-reserve`) reads +9.85 ps at FF in the functional mode and +14.25 ps in shift.
 
-Records: `runs/r21_release_1_3.rst` for release 1.3 (runs 21 to 23) and its release run, `runs/r19_release_1_2.rst` for release 1.2 (run 17) and the SRAM leaf rule (runs 18 to 20), `runs/r15_structured_tree.rst` for the structured tree and run 15, `runs/r14_clean_signoff.rst` for release 1.1, `runs/r13_clean_signoff_hold.rst` for runs 13 and 13b, `runs/r11_clean_signoff_release.rst` for release 1.0 and the hold stage's first trial (run 12), `runs/r09_repeatable_signoff.rst` for the repeatable flow; every run in `runs/runs.rst`.
+Records: `runs/r25_release_1_4.rst` for release 1.4 (runs 25 and 26, and the tree step's trials) and its release run, `runs/r21_release_1_3.rst` for release 1.3 (runs 21 to 23), `runs/r19_release_1_2.rst` for release 1.2 (run 17) and the SRAM leaf rule (runs 18 to 20), `runs/r15_structured_tree.rst` for the structured tree and run 15, `runs/r14_clean_signoff.rst` for release 1.1, `runs/r13_clean_signoff_hold.rst` for runs 13 and 13b, `runs/r11_clean_signoff_release.rst` for release 1.0 and the hold stage's first trial (run 12), `runs/r09_repeatable_signoff.rst` for the repeatable flow; every run in `runs/runs.rst`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is run 23's final database. `make views` builds these views from it into `build/views` (none is committed):
+Release 1.4 is run 26's final database. `make views` builds these views from it into `build/views` (none is committed):
 
 | View | Content |
 |---|---|
@@ -52,14 +53,14 @@ Release 1.3 is run 23's final database. `make views` builds these views from it 
 | `hinge_slice.v`, `hinge_slice.pg.v` | routed netlist, and the same with supply pins for a top's LVS |
 | `hinge_slice_SS.spef`, `_TT`, `_FF` | sign-off's extraction |
 | `hinge_slice_SS.lib`, `hinge_slice_FF.lib` | timing models, each corner written in a session of its own, from constraints without driving cells; the clock-to-output is the late one, and the arc from `rst_n` to `m_axis_tvalid` is combinational |
-| `hinge_slice_SS_min.lib`, `hinge_slice_FF_min.lib` | the same models with the outputs' clock-to-output from the early delays, for a top's hold analysis |
+| `hinge_slice_SS_min.lib`, `hinge_slice_FF_min.lib` | the same models with the outputs' clock-to-output and the arc from `rst_n` from the early delays, for a top's hold analysis |
 | `hinge_slice_func_*.sdc`, `hinge_slice_shift_*.sdc` | constraints for a top without sign-off's tools, port delays as numbers from the built tree, at SS, TT and FF |
 
-`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (within 2.22 ps in run 23, against a 3 ps bound), and reads each hand-off SDC alone with the netlist. `make views-check-bad` runs four of them on bad inputs. In run 23 the LEF and the four Liberty views passed, the six hand-off SDC steps failed on the path from `rst_n` to `m_axis_tvalid` (open items), and 0 of the 4 bad inputs were missed. The integration datasheet is `doc/integration.rst`. A top that moves from release 1.2 takes the new clock arrival of `clk` (213.8 ps at SS against 229.7 ps), the new pin positions and the new arc from the views.
+`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (against a 3 ps bound), and reads each hand-off SDC alone with the netlist, comparing every port's slack with the project's constraints. `make views-check-bad` runs five of them on bad inputs. In run 26 the LEF, the two SS Liberty views and all six hand-off SDC steps passed. The two FF Liberty steps failed on the setup arc of a falling `s_axis_tvalid`, whose slack the view reads 3.59 ps larger than flat timing (open items). 0 of the 5 bad inputs were missed. The integration datasheet is `doc/integration.rst`. A top that moves from release 1.3 takes the new clock arrival of `clk` (226.2 ps at SS against 213.8 ps), the same pin positions as release 1.3, and the budget of `rst_n`, now 100 ps from the mean clock arrival, from the views.
 
 Not run for the release: no top has placed the slice, so the keep-out at its outline, flat timing across a top and the top's grid are not measured. The SRAM macros have typical timing only, so every figure that rests on them is an estimate.
 
-Release 1.2 was run 17's final database from commit 5038794 (record `runs/r19_release_1_2.rst`), release 1.1 run 14's from commit d31f19f (record `runs/r14_clean_signoff.rst`), and release 1.0 run 11's from commit d8fb884 (record `runs/r11_clean_signoff_release.rst`).
+Release 1.3 was run 23's final database (record `runs/r21_release_1_3.rst`), release 1.2 run 17's from commit 5038794 (record `runs/r19_release_1_2.rst`), release 1.1 run 14's from commit d31f19f (record `runs/r14_clean_signoff.rst`), and release 1.0 run 11's from commit d8fb884 (record `runs/r11_clean_signoff_release.rst`).
 
 ## Building
 
@@ -97,11 +98,11 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- The hand-off constraints time the path from `rst_n` to `m_axis_tvalid` with 231 ps more slack at SS than the project's constraints, so the six hand-off SDC check steps fail (`views_sdc_*_port_budgets`, run 23). The reset bound is a `set_max_delay -ignore_clock_latency`, which also drops the clock arrival of the output budget's reference register; plain port delays cannot express that. Sign-off's figure (+232.5 ps at SS) is the binding one. Timing that path as a plain clk path in the project's constraints is the next step, and needs a new layout run, since placement is timing-driven.
-- The `clk` tree of release 1.3 spreads 65.8 ps from its earliest to its latest register pin at SS (run 23), over the 60 ps that release 1.2 aimed at; its mean, 232.2 ps, is under the 250 ps aimed at. The latest pins hang below `clkdist1_5`, `clkdist2_12` and `clkgate_14`; the earliest below `clkdist2_9`. No attempt has been made in this release.
+- The `clk` tree spreads 61.7 ps from its earliest to its latest pin at SS in run 26, over the 60 ps that release 1.2 aimed at; its mean, 245.4 ps, is under the 250 ps aimed at. The register pins alone span 59.5 ps. The latest pin is the odd delay-line SRAM's, behind its BUFx24 leaf, which is slower than BUFx16f at that load; the earliest are light branches at the weakest sizes. Two layouts were tried (runs 25 and 26, record `runs/r25_release_1_4.rst`). A third, with BUFx16f SRAM leaves that join the sizing, moved the SRAM pins 2.5 ps earlier at the tree step and has not been routed.
+- The FF Liberty view reads the setup of a falling `s_axis_tvalid` 3.59 ps better than flat timing of the routed netlist (run 26), over the views check's 3 ps bound, so `views_liberty_FF_setup` and `views_liberty_FF_min_setup` fail; the FF view's hold, clock-to-output and `rst_n` items pass within 0.00 ps. Release 1.3 read 2.22 ps on the same arc. The cause is not traced.
+- No clean `make signoff` of the landing commit has run. Run 26 is one of commit 4507797, whose flow, constraints and sign-off configuration the landing commit keeps. Its sign-off failed only the record, which the landing commit renews, and its scan shift check could not run; the landing commit adds the check's clock gate models, with which it passes on run 26's database.
 - The ECO reads its extraction once with both corners loaded, so its hold view at FF reads up to 6 ps better than sign-off. The last hold stage reads it for each corner and sets the final hold.
-- The project's hold check reads +11.46 ps in the shift mode where sign-off reads +8.56 ps, at the functional D-pin hop that both modes share in sign-off; the difference is not traced. Both are above the reserve.
-- Run 23 restarted twice from the stage that changed, on run 21's databases. Run 24 rebuilt the flow from a clean checkout of 09f9207 to the final database (see status), but its sign-off, views and project checks were not run.
+- The project's hold check reads +14.25 ps in the shift mode where sign-off reads +9.85 ps, at the functional D-pin hop that both modes share in sign-off; the difference is not traced. Both are above the reserve.
 - Sign-off's placement check does not judge placement status. The project's final floorplan check does (macro_orientation), and it found the unlocked macros of run 13.
-- The DRC deck samples 49 of 242 windows. The DRC stage looks for its one known pattern over the whole die (it found three nets, two outside the sampled windows).
+- The DRC deck samples 49 of 242 windows. The DRC stage looks for its one known pattern over the whole die (in run 26 it found one net).
 - Eight mutants survive in the release run's draw (27 of 30 caught, 15 of 20 in control logic, the same draw as release 1.0's); each is argued in the verification record.
