@@ -56,6 +56,40 @@ def scale(line, factors, early_only):
     return TRIPLE.sub(scaled, line)
 
 
+def unconditional_first(lines):
+    # An IOPATH without COND applies to every arc between its pins, the
+    # conditional ones too, so where the writer puts it after a COND entry
+    # of the same pins (a cell with a default arc beside its conditional
+    # ones, as XNOR2), the reader gives that conditional arc the default
+    # arc's delay. Within each ABSOLUTE block the entries without COND
+    # (IOPATH, and INTERCONNECT in the top's block) are written first, so
+    # that every conditional entry then sets its own arc.
+    result = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        result.append(line)
+        index += 1
+        if line.strip() != "(ABSOLUTE":
+            continue
+        plain, conditional = [], []
+        while index < len(lines) and lines[index].strip() != ")":
+            entry = [lines[index]]
+            depth = lines[index].count("(") - lines[index].count(")")
+            index += 1
+            while depth > 0:
+                if index == len(lines):
+                    fail(f"unclosed entry in ABSOLUTE block: {entry[0].strip()}")
+                entry.append(lines[index])
+                depth += lines[index].count("(") - lines[index].count(")")
+                index += 1
+            (conditional if entry[0].lstrip().startswith("(COND") else plain).extend(entry)
+        if index == len(lines):
+            fail("unclosed ABSOLUTE block")
+        result.extend(plain + conditional)
+    return result
+
+
 def main():
     if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "early"):
         fail("usage: derate_sdf.py EVALUATED_SDC NOMINAL_SDF DERATED_SDF [early]")
@@ -66,6 +100,7 @@ def main():
         lines = open(nominal).read().splitlines()
     except OSError as error:
         fail(f"cannot read: {error}")
+    lines = unconditional_first(lines)
 
     # Cell delays take their library cell's derate where one is set, wires
     # the net derate. Timing checks are left out, so that the timer computes

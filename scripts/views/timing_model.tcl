@@ -38,8 +38,11 @@ set early [expr {[info exists ::env(VIEWS_EARLY)] && $::env(VIEWS_EARLY) eq "1" 
 exec python3 [file join [file dirname [info script]] derate_sdf.py] \
   $::env(VIEWS_EVALUATED) $nominal $::env(VIEWS_SDF) {*}$early >@ stdout 2>@ stderr
 
-# The writer repeats the worst of a cell's conditional arcs as one without a
-# condition, which the reader cannot place. The conditional ones annotate.
+# The writer adds an entry without a condition for each pair of pins: the
+# worst of the conditional arcs where the cell has no default arc, which the
+# reader cannot place (warning 191), or the default arc's own (XNOR2).
+# derate_sdf.py puts those entries before the conditional ones, which then
+# annotate their own arcs.
 suppress_message STA 191
 read_sdf $::env(VIEWS_SDF)
 report_annotated_delay
