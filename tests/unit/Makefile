@@ -1,5 +1,6 @@
 # ============================================================================
-# Makefile : unit tests of the macro models, ring and coefficient path
+# Makefile : unit tests of the macro models, ring and coefficient path, and
+# of the views' SDF derating
 # ============================================================================
 
 SHELL := /bin/bash
@@ -19,9 +20,9 @@ RING_SOURCES  := $(RTL)/ring_if.sv $(RTL)/config_fifo.sv $(RTL)/config_regs.sv $
 PASS_SOURCES  := $(RTL)/fading_gen.sv $(RTL)/corr_unit.sv $(RTL)/clock_gate.sv $(RTL)/sram_256x64.sv \
                  $(RTL)/macros/fakeram_256x64.sv $(ROOT)/tb/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: all macro_models ring_path coefficient_path lane_multiplier
+.PHONY: all macro_models ring_path coefficient_path lane_multiplier derate_sdf
 
-all: macro_models ring_path coefficient_path lane_multiplier
+all: macro_models ring_path coefficient_path lane_multiplier derate_sdf
 
 # ----------------------------------------------------------------------------
 # Macro models: overwrite, zero write to a power-up word, Icarus and Verilator
@@ -83,3 +84,12 @@ lane_multiplier:
 	  > $(BUILD)/lane_multiplier/build.log
 	$(BUILD)/lane_multiplier/obj/Vlane_multiplier_tb | tee $(BUILD)/lane_multiplier/run.log
 	grep -qx "PASS" $(BUILD)/lane_multiplier/run.log
+
+# ----------------------------------------------------------------------------
+# Views: the derated SDF keeps every conditional arc's own delay
+# ----------------------------------------------------------------------------
+derate_sdf:
+	mkdir -p $(BUILD)/derate_sdf
+	python3 derate_sdf.py $(ROOT)/scripts/views/derate_sdf.py $(ROOT)/tests/cases/views/derate_sdf \
+	  $(BUILD)/derate_sdf | tee $(BUILD)/derate_sdf/test.log
+	grep -q "^DERATE SDF PASS" $(BUILD)/derate_sdf/test.log
