@@ -286,7 +286,7 @@ proc balance_best {tried target} {
 if {$::env(CLOCK_TREE) eq "structured"} {
   # Ladders from the weakest to the strongest drive. BUFx24 is slower than
   # BUFx16f at every load of this tree (distribution level 1, eight children
-  # over 58 um: 4 ps later), so it is on no ladder and no leaf starts as one.
+  # over 58 um: 4 ps later), and the SRAM leaves that start as BUFx24 keep it.
   set balance_ladders [list \
     [lmap size {2 3 4f 6f 8 10 12 12f 16f} {string cat BUFx $size _ASAP7_75t_SL}] \
     [lmap size {2p67DC 4DC 5p33DC 6p67DC 8DC} {string cat ICGx $size _ASAP7_75t_SL}]]

@@ -123,8 +123,7 @@ export CLOCK_DIST2_FANOUT ?= 6
 export CLOCK_GROUP_SPAN  ?= 50
 export CLOCK_TRUNK_STEP  ?= 60
 export CLOCK_LEAF_CELL   ?= BUFx12_ASAP7_75t_SL
-# SRAM leaves start at the ladder's top size and join the sizing below
-export CLOCK_SRAM_CELL   ?= BUFx16f_ASAP7_75t_SL
+export CLOCK_SRAM_CELL   ?= BUFx24_ASAP7_75t_SL
 export CLOCK_TREE_CELL   ?= BUFx12_ASAP7_75t_SL
 export CLOCK_ROOT_CELL   ?= BUFx16f_ASAP7_75t_SL
 # Gates that drive one or two cells, and gates that drive more
