@@ -123,9 +123,30 @@ eco-hold-stage:
 	$(MAKE) --no-print-directory eco-drc-stage
 
 # Pin access vias beside the DC clock gates' own V1 cuts, routed again on the
-# hold stage's database (flow/eco_drc.tcl), then the final report and GDS
+# hold stage's database (flow/eco_drc.tcl), then the final report and GDS.
+# The script writes its database only when it ends well. If routing stops on
+# pins without access points (DRT-1231), it runs again on the same input
+# with those pins' nets routed as well, up to three times; each failed
+# attempt's log is kept beside the last one.
+HOLD_LOGS    = $(FLOW_WORK)/logs/asap7/hinge_slice/$(HOLD_VARIANT)
+ECO_DRC_PINS = $(abspath $(HOLD_LOGS))/6_0_eco_drc_pins.txt
+
 eco-drc-stage:
-	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_eco_drc run
+	rm -f $(ECO_DRC_PINS) $(HOLD_LOGS)/6_0_eco_drc_attempt*.log
+	@for attempt in 1 2 3; do \
+	  if ECO_DRC_PINS=$(ECO_DRC_PINS) $(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_drc.tcl \
+	       RUN_LOG_NAME_STEM=6_0_eco_drc run; then \
+	    break; \
+	  fi; \
+	  cp $(HOLD_LOGS)/6_0_eco_drc.log $(HOLD_LOGS)/6_0_eco_drc_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(HOLD_LOGS)/6_0_eco_drc.log); \
+	  if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then \
+	    echo "eco_drc: attempt $$attempt failed, see $(HOLD_LOGS)/6_0_eco_drc_attempt$$attempt.log"; exit 1; \
+	  fi; \
+	  echo "$$pins" >> $(ECO_DRC_PINS); \
+	  echo "eco_drc: attempt $$attempt stopped on pins without access points, routed again with their nets:"; \
+	  echo "$$pins"; \
+	done
 	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) do-6_report do-gds
 
 # ----------------------------------------------------------------------------

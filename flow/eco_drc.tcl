@@ -11,6 +11,12 @@
 # clknet_dist2_11 at the CLK pin of u_fading_gen.g_pair[7].u_gate.u_cell,
 # 9 nm apart. Every such via is found here, V1 is blocked around the pin's
 # own cuts, the net is routed again and the blockages are removed.
+#
+# Routing among the old wires can stop on a pin of an untouched net that
+# has lost its access points (DRT-1231; run 29, two SE pins of scan flops).
+# The Makefile then runs this script again on the same input with those
+# pins listed in ECO_DRC_PINS, one a line as the router names them, and
+# their nets are routed again with the moved ones.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -123,6 +129,28 @@ foreach inst [$block getInsts] {
 }
 puts "eco_drc: $gates DC clock gates, [dict size $moved] nets with a via beside a pin's own cut"
 
+# Nets of the pins that lost their access points in an earlier attempt
+set lost [dict create]
+if {[info exists ::env(ECO_DRC_PINS)] && [file exists $::env(ECO_DRC_PINS)]} {
+  foreach line [split [string trim [read [open $::env(ECO_DRC_PINS)]]] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    set slash [string last / $line]
+    # The database keeps the escapes of the netlist's names, as the router
+    # prints them
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} {
+      error "eco_drc: no instance for the listed pin $line"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_drc: no net on the listed pin $line"
+    }
+    dict set lost [[$iterm getNet] getName] [$iterm getNet]
+  }
+  puts "eco_drc: [dict size $lost] nets of pins that lost their access points routed again: [join [dict keys $lost] {, }]"
+}
+
 # ----------------------------------------------------------------------------
 # Those nets routed again around the blockages
 # ----------------------------------------------------------------------------
@@ -130,8 +158,10 @@ if {[dict size $moved]} {
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
-  dict for {name net} $moved {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} [dict merge $lost $moved] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   global_route -end_incremental
   set report $::env(REPORTS_DIR)/6_eco_drc_drc.rpt
