@@ -58,4 +58,9 @@ Run  Commit of the RTL      Stage        WNS      TNS (ns)  Hold WNS  Overflow  
 26   a39ade4                clock tree   +75.5    0.00      +3.8      -          -      -          r25
 26   a39ade4                final report +96.4    0.00      -10.3     0          -      7,195      r25
 26   a39ade4                hold s-o     +99.3    0.00      +9.85     0          0      7,358      r25
+27   a39ade4                clock tree   +75.5    0.00      +4.3      -          -      -          r27
+27   a39ade4                final report +101.3   0.00      -13.5     0          -      7,193      r27
+29   a39ade4                clock tree   +75.5    0.00      +3.8      -          -      -          r27
+29   a39ade4                final report +95.3    0.00      -10.7     0          -      7,195      r27
+29   a39ade4                hold s-o     +100.0   0.00      +9.56     0          0      7,357      r27
 ==== ====================== ============ ======== ========= ========= ========== ====== ========== ==============
