@@ -117,4 +117,6 @@ byte-equal to run 15's, so each covering run above holds for release 1.2.
 Release 1.4 (run 26) changes the constraints and the tree step. Its SRAM
 clock pins, which T1 covers, read at most 46.5 ps at SS. Its tree, which
 T2 covers, spreads 61.7 ps from earliest to latest pin at SS, over release
-1.2's 60 ps, which is an open item.
+1.2's 60 ps, which is an open item. Release 1.5 (run 29) keeps that tree
+step; routed again, its tree spreads 63.8 ps at SS and its SRAM clock pins
+read at most 46.4 ps.

@@ -18,38 +18,37 @@ edges. Its function and register map are given in the specification,
 *Hinge-MCE slice interface*. This datasheet gives what the top needs to
 place, supply, clock and time the slice.
 
-This is release 1.4 of the slice. It drives ``m_axis_tvalid`` low while
+This is release 1.5 of the slice. It drives ``m_axis_tvalid`` low while
 ``rst_n`` is low (section 6), times ``rst_n`` as a clk input (section 2),
 and keeps 6 ps of hold at FF for a top's flat timing. Its figures are from
-run 26, one ``make signoff`` of commit 4507797 from a clean checkout at 8
-threads (run record ``runs/r25_release_1_4.rst``). Its sign-off passed 27
-checks and failed only the record, since the new reset bound excepts 228
-endpoints where release 1.3 excepted 232. ``signoff run --record`` on the
-same final database gave SIGNOFF PASS with 28 checks passed, and the
-release run SIGNOFF PASS with 29. The hand-off views passed their LEF check,
-their six constraints checks and both Liberty checks at SS. Both Liberty
-views at FF fail their setup check at one input (section 9). Six of the
-project's seven checks passed in the run. The scan shift simulation could
-not run for want of models of three clock gate sizes; with the models
-added it passes on run 26's final database (section 7). Every figure named run 26 was read from run 26's own
-reports and logs or measured again on its database. Releases 1.3 (run 23),
-1.2 (run 17) and 1.1 (run 14) can still be built from commits 09f9207,
-5038794 and d31f19f. The state of the run 26 database is summarized below.
+run 29, one ``make signoff`` of commit c79ac3b from a clean checkout at 8
+threads, taken on from the DRC stage with commit cc57d1f after that stage
+stopped on two pins without access points (run record
+``runs/r27_release_1_5.rst``). Its sign-off gave SIGNOFF PASS with 28
+checks passed. The hand-off views passed all eleven of their checks, the
+Liberty views within 0.00 ps of flat timing (section 9), and the project's
+own checks passed. Every figure named run 29 was read from run 29's own
+reports and logs or measured again on its database. Release 1.5 keeps the
+RTL, constraints, pins and clock tree of release 1.4 (run 26), whose views
+read the setup of a falling ``s_axis_tvalid`` 3.59 ps better than flat
+timing at FF. Releases 1.3 (run 23), 1.2 (run 17) and 1.1 (run 14) can
+still be built from commits 09f9207, 5038794 and d31f19f. The state of the
+run 29 database is summarized below.
 
 =============================== ====================================== =============================================
-Item                            Run 26                                 Note
+Item                            Run 29                                 Note
 =============================== ====================================== =============================================
-Setup WNS, SS, func             +99.3 ps                               limit 0
-Hold WNS, FF, func and shift    +9.85 ps                               at a hop into a refresh control register
-Port skew, clk, SS              14.4 ps                                limit 47.05 ps
+Setup WNS, SS, func             +100.0 ps                              limit 0
+Hold WNS, FF, func and shift    +9.56 ps                               at a hop into a refresh control register
+Port skew, clk, SS              16.4 ps                                limit 47.05 ps
 Static drop, VDD / VSS          2.20% / 1.68%                          limit 3% (section 4)
 Power, TT, workload             78.5 mW                                estimate, see section 9
-Placed cells, cell area         49,570, 7,358 um2                      TAPS = 8
+Placed cells, cell area         49,556, 7,357 um2                      TAPS = 8
 =============================== ====================================== =============================================
 
-Hold inside the slice is +9.85 ps at FF in run 26, in both modes, at the
-hop from ``u_config_regs.g_tap[3].delay_value[7]`` into the D pin of
-``u_refresh_ctrl.pass_delays[34]``. A top that times the slice
+Hold inside the slice is +9.56 ps at FF in run 29, in both modes, at the
+hop from ``u_config_regs.g_tap[6].delay_value[4]`` into the D pin of
+``u_refresh_ctrl.pass_delays[58]``. A top that times the slice
 flat reads a block's internal hold 4 to 6 ps worse than the block does
 alone, and the slice keeps 6 ps for it (specification, section 6.5). A top
 should still time hold at FF flat through the slice's netlist and
@@ -64,11 +63,11 @@ are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
 from the edge of its clock as it arrives, on average, at the slice's own
 registers (section 3). The positions are pin centres in the slice's own
 coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
-as placed in run 26. Every pin stands where it stood in release 1.3. The
+as placed in run 29. Every pin stands where it stood in releases 1.3 and 1.4. The
 west and east pins also stand where they stood in release 1.2, and of the
 north pins only ``clk`` does. The pin placer chooses them in every run
 within the spans that ``flow/pins.tcl`` sets (west y 87.08 to 108.81, east
-y 1.08 to 108.81, north x 102.68 to 216.54), so the release's LEF (run 26)
+y 1.08 to 108.81, north x 102.68 to 216.54), so the release's LEF (run 29)
 is the reference. Buses keep bit order on
 the west and east edges, bit 0 to the south, at a 0.096 um pitch. The ports
 are listed in the following table.
@@ -96,7 +95,7 @@ Port                Dir   Side   Layer  Position (um)         Clock      Delay m
 =================== ===== ====== ====== ===================== ========== ================= =======
 
 The signal pins are 0.084 um deep into the outline and 0.024 um wide. The
-ring pins are not in bit order. The scan pins are in bit order in run 26,
+ring pins are not in bit order. The scan pins are in bit order in run 29,
 but the pin placer does not keep them so. The scan ports keep the same
 budgets in both modes, and the stream and ring ports keep their functional
 budgets in scan shift.
@@ -111,8 +110,8 @@ pin, and the Liberty views carry that combinational arc. A top drives
 ``rst_n`` from a clk register: its budget is 100 / 0 ps from the mean clock
 arrival, like the stream inputs, and the path through the gate is timed as a
 clk path, for setup and hold, against the output budget of
-``m_axis_tvalid``. Sign-off reads +106.6 ps of setup slack on that path at
-SS in run 26. ``scan_en`` is held by case analysis in
+``m_axis_tvalid``. Sign-off reads +105.6 ps of setup slack on that path at
+SS in run 29. ``scan_en`` is held by case analysis in
 both modes (0 in functional, 1 in shift) and is not timed, so it must change
 only while the scan clocks are stopped.
 
@@ -127,18 +126,19 @@ cells for equal arrival. The tree of ring_clk is the tree builder's. The
 insertion delay of each tree is the mean arrival at its register clock
 pins, measured from the slice's clock pin with ``BUFx4_ASAP7_75t_R``
 driving it. Port skew is the largest distance of a register on a port path
-from that mean. The figures are sign-off's, from run 26. SRAM clock pins
+from that mean. The figures are sign-off's, from run 29. SRAM clock pins
 are not among the register pins counted.
 
 ========== =========== ========= ============ ======== ============ ===========================
 Clock      Period      Reg pins  SS mean, ps  TT, ps   FF mean, ps  Port skew SS / FF, ps
 ========== =========== ========= ============ ======== ============ ===========================
-clk        941 ps      7,393     226.2        178.9    154.7        14.4 / 16.5 (256 registers)
-ring_clk   5 ns        583       111.2        81.6     65.2         7.9 / 4.9 (84 registers)
+clk        941 ps      7,393     226.1        178.8    154.6        16.4 / 18.1 (256 registers)
+ring_clk   5 ns        583       111.8        82.0     65.6         7.9 / 4.9 (84 registers)
 ========== =========== ========= ============ ======== ============ ===========================
 
-Release 1.3 (run 23) had a mean of 213.8 ps at SS, 169.0 ps at TT and
-146.6 ps at FF on clk, release 1.2 (run 17) 229.7, 183.1 and 159.7 ps, and
+Release 1.4 (run 26) had a mean of 226.2 ps at SS, 178.9 ps at TT and
+154.7 ps at FF on clk, release 1.3 (run 23) 213.8, 169.0 and 146.6 ps,
+release 1.2 (run 17) 229.7, 183.1 and 159.7 ps, and
 release 1.1 (run 14), with the tree builder's tree, 332.8, 243.7 and
 194.3 ps.
 
@@ -150,14 +150,15 @@ together, which reads higher. The port budgets count from the mean given
 here.
 
 Every port register of both clocks is within the limit. The worst on clk
-is ``g_lane[0].u_lane.input_data[18]``, 14.4 ps after the mean at SS.
+is ``g_lane[0].u_lane.input_data[1]``, 16.4 ps after the mean at SS.
 
 The port budgets of section 2 count from the mean arrival, so the top must
 balance its clock tree against the slice as a sink whose insertion delay is
-that mean, 226.2 ps at SS and 154.7 ps at FF on clk in run 26. A top that
-was balanced against the means of release 1.3 must be balanced again,
-because the slice's registers now see their clk edge 12.4 ps later at SS
-and 8.1 ps later at FF. The registers of the
+that mean, 226.1 ps at SS and 154.6 ps at FF on clk in run 29. A top
+balanced against the means of release 1.4 is within 0.1 ps of these. One
+balanced against those of release 1.3 must be balanced again, because the
+slice's registers see their clk edge 12.3 ps later at SS and 8.0 ps later
+at FF. The registers of the
 sample-interface block that launch ``s_axis`` and those of the RF output
 block that capture ``m_axis`` must see their clk edge at the same time as
 the slice's registers do. The ring runs from slice to slice, so with the
@@ -167,10 +168,10 @@ and 8 ps hold on clk, and 150 ps setup and 8 ps hold on ring_clk. The two
 clocks are asynchronous and cross only in the slice's configuration FIFO.
 
 The clock pins of the SRAM macros are outside sign-off's clock slew check,
-which reads at most 34.0 ps at TT on the register clock pins in run 26
-against a limit of 60 ps. Measured at SS on run 26's final database with
+which reads at most 35.9 ps at TT on the register clock pins in run 29
+against a limit of 60 ps. Measured at SS on run 29's final database with
 sign-off's extraction and the views' SDC (``scripts/runs/clock_pins.tcl``),
-every SRAM clock pin sees at most 46.5 ps of slew (the even fading-state
+every SRAM clock pin sees at most 46.4 ps of slew (the even fading-state
 macro), and the lane 0 coefficient macro, 80.3 ps in release 1.2, sees
 43.8 ps (``wclk``) and 45.0 ps (``rclk``). The macros have a typical
 Liberty model only, so the effect of this slew on their timing is an
@@ -218,17 +219,17 @@ chip-level budget. The table below gives that share for a chip-level
 budget of 3% per rail, the same figure as the slice's own limit.
 
 ====== ======================= ============================= =================================================
-Rail   Run 26                  Share of a 3% chip budget     Worst point (x, y um)
+Rail   Run 29                  Share of a 3% chip budget     Worst point (x, y um)
 ====== ======================= ============================= =================================================
 VDD    2.20% (15.4 mV)         73%                           lane 2 coefficient macro (46.7, 15.0)
 VSS    1.68% (11.8 mV)         56%                           ``clkleaf_487``, a clock leaf buffer (66.2, 60.5)
 ====== ======================= ============================= =================================================
 
-Run 26 was made on the committed grid, with the M5 straps at 5.4 um. The
+Run 29 was made on the committed grid, with the M5 straps at 5.4 um. The
 worst point of VDD lies inside a coefficient macro, where the figure rests
 on the 3 mW assumed for each macro. That of VSS is the BUFx24 leaf buffer
 that drives the clock pins of the lane 0 coefficient macro (section 3), at
-the same place as in releases 1.3 (1.58%) and 1.2 (1.71%). A 3% chip budget
+the same place as in releases 1.4 (1.68%), 1.3 (1.58%) and 1.2 (1.71%). A 3% chip budget
 leaves the top 0.80% (5.6 mV) on VDD and 1.32% (9.2 mV) on VSS, so the chip
 budget still has to be shared out between the levels before the top's grid
 is sized.
@@ -310,12 +311,9 @@ discarded.
 The slice has eight chains, stitched after placement by
 ``flow/scan_stitch.tcl``. Every scan flop takes ``SI`` and every clock gate
 is open while ``scan_en`` is high. The chains, as the stitch step reports
-them in run 26, are given below. A hop is a QN-to-SI connection, so a chain
+them in run 29, are given below. A hop is a QN-to-SI connection, so a chain
 with an odd number of flops shifts out the complement of what was shifted
-in, as the scan shift simulation of run 26's final database shows. That
-simulation needs a model of each clock gate size, and the three that the
-resized clk tree added (``ICGx2p67DC``, ``ICGx4DC`` and ``ICGx6p67DC``) were
-modelled after the run, so it was run again on that database.
+in, as the scan shift simulation of run 29's final database shows.
 
 ======= ======= ======================================================= ==========
 Chain   Flops   Content                                                 Output
@@ -329,10 +327,10 @@ Chain 0 opens with the ring_clk flops, so ``scan_in[0]`` is timed against
 ring_clk. The lockup latch (``scan_lockup_0``, ``DLLx1_ASAP7_75t_L`` clocked
 by ring_clk) holds the data for half a shift period where the chain passes
 to clk flops. No chain ends on a synchronizer's first stage. Shift runs at
-100 MHz on both clocks from one tester clock, with setup at +486.6 ps at SS
-in run 26. Hold at FF is met in run 26 in shift as in the functional mode,
-+9.85 ps at worst (section 1), and the hop from the lockup latch has
-+4,921.5 ps of hold at FF in shift (``scripts/runs/release_paths.tcl``).
+100 MHz on both clocks from one tester clock, with setup at +486.3 ps at SS
+in run 29. Hold at FF is met in run 29 in shift as in the functional mode,
++9.56 ps at worst (section 1), and the hop from the lockup latch has
++4,922.3 ps of hold at FF in shift (``scripts/runs/release_paths.tcl``).
 
 8 Ring
 ======
@@ -387,36 +385,35 @@ plus or minus the clock arrival at its reference register, the register
 nearest the mean of the late arrivals, at that corner. A maximum input
 delay is the budget plus the late arrival, a minimum the early arrival. A
 maximum output delay is the budget less the late arrival, a minimum the
-early arrival negated. The functional constraints of run 26's views, in ps,
+early arrival negated. The functional constraints of run 29's views, in ps,
 are given below, as ``scripts/runs/sdc_table.py`` prints them.
 
 =============================== ===================== ===================== =====================
 Item                            SS max / min          TT max / min          FF max / min
 =============================== ===================== ===================== =====================
-clk reference, late / early     244.6 / 207.7         192.9 / 164.8         166.7 / 142.7
-ring_clk reference, late/early  120.2 / 102.2         87.9 / 75.3           70.1 / 60.3
-``s_axis_*`` input              624.6 / 207.7         572.9 / 164.8         546.7 / 142.7
-``m_axis_*`` output             225.4 / -207.7        277.1 / -164.8        303.3 / -142.7
-``ring_in_*`` input             2,370.2 / 102.2       2,337.9 / 75.3        2,320.1 / 60.3
-``ring_out_*`` output           2,129.8 / -102.2      2,162.1 / -75.3       2,179.9 / -60.3
-``scan_in[0]`` input            420.2 / 102.2         387.9 / 75.3          370.1 / 60.3
-``scan_in[7:1]`` input          544.6 / 207.7         492.9 / 164.8         466.7 / 142.7
-``scan_out`` output             55.4 / -207.7         107.1 / -164.8        133.3 / -142.7
+clk reference, late / early     246.4 / 205.9         192.9 / 164.7         167.9 / 141.3
+ring_clk reference, late/early  120.8 / 102.7         88.5 / 75.6           70.5 / 60.7
+``s_axis_*`` input              626.4 / 205.9         572.9 / 164.7         547.9 / 141.3
+``m_axis_*`` output             223.6 / -205.9        277.1 / -164.7        302.1 / -141.3
+``ring_in_*`` input             2,370.8 / 102.7       2,338.5 / 75.6        2,320.5 / 60.7
+``ring_out_*`` output           2,129.2 / -102.7      2,161.5 / -75.6       2,179.5 / -60.7
+``scan_in[0]`` input            420.8 / 102.7         388.5 / 75.6          370.5 / 60.7
+``scan_in[7:1]`` input          546.4 / 205.9         492.9 / 164.7         467.9 / 141.3
+``scan_out`` output             53.6 / -205.9         107.1 / -164.7        132.1 / -141.3
 =============================== ===================== ===================== =====================
 
-The clk reference registers are ``u_corr_unit.re_re[6]`` (SS),
-``g_lane[0].u_lane.u_multiplier.coefficient_re_digits[17]`` (TT) and
-``u_fading_gen.coefficients[40]`` (FF). The shift-mode files take their own
-reference register, and differ from these by at most 2.2 ps. A Liberty view
-is written from a copy of the functional constraints without driving cells,
-because the timing model would otherwise count the clock port's driver into
-every arc. In run 26 the SS
-views match flat timing of the routed netlist with its extraction within
-0.01 ps, port by port. At FF the largest gap is at the falling edge of
-``s_axis_tvalid``, where both views read 3.59 ps more setup slack than flat
-timing (2.22 ps in run 23), so their setup check, which allows 3.0 ps,
-fails. A top that times ``s_axis_tvalid`` at FF with these views should
-allow for that gap. The arc from ``rst_n`` to ``m_axis_tvalid`` is
+The clk reference registers are ``u_refresh_ctrl.pass_delays[23]`` (SS),
+``u_corr_unit.re_re[43]`` (TT) and ``u_corr_unit.control_column[0][6]``
+(FF). The shift-mode files take their own reference register, and differ
+from these by at most 1.9 ps. A Liberty view is written from a copy of the
+functional constraints without driving cells, because the timing model
+would otherwise count the clock port's driver into every arc. The model is
+written on the routed netlist's delays, each cell's conditional arcs with
+their own delays. In run 29 the SS and FF views match flat timing of the
+routed netlist with its extraction within 0.00 ps, port by port. Release
+1.4's FF views read the setup of a falling ``s_axis_tvalid`` 3.59 ps better
+than flat timing, where one XNOR2 arc had taken the delay of the cell's
+default arc; a top that used them should take the new ones. The arc from ``rst_n`` to ``m_axis_tvalid`` is
 combinational, and is anchored at the port's 10 fF like the clock-to-output
 arcs.
 
@@ -425,26 +422,26 @@ register pins, so it sets aside no output budget's reference arrival, and
 the hand-off constraints give every port the setup and hold slack that the
 project's constraints give it, in every mode and corner. The views check
 (``views_sdc_*_port_budgets``) found every port's slacks equal within
-0.002 ps in all six files in run 26.
+0.0005 ps in all six files in run 29.
 
 ``write_timing_model`` keeps one clock-to-output table an edge and one
 table for the combinational arc, from the late delays, so
 ``hinge_slice_CORNER.lib`` serves a top's setup analysis. In
-run 26 its output hold slack read up to 74.9 ps better than flat timing at
-SS and 44.2 ps at FF. ``hinge_slice_CORNER_min.lib`` takes each output's
+run 29 its output hold slack reads up to 75.0 ps better than flat timing at
+SS and 44.3 ps at FF (the minimum views' check run on it). ``hinge_slice_CORNER_min.lib`` takes each output's
 clock-to-output, combinational and transition tables from a second model
 written on the early delays alone, and keeps the input arcs of the corner's
 view. A top
 reads it as the minimum library of that corner (``read_liberty -min``). Its
-output hold slacks equal flat timing within 0.01 ps at SS and FF in run 26,
+output hold slacks equal flat timing within 0.00 ps at SS and FF in run 29,
 and its input setup and hold arcs are those of the corner's view.
 
 The SRAM macros have a typical Liberty view only, derated by 10% at every
 corner (specification, section 7), so every figure that rests on them is
 an estimate. These are the setup slack at SS of paths from the macros (at
-worst +105.8 ps in run 26, from the read data of the even fading-state
-macro), the hold slack at FF of paths into them (at worst +11.4 ps in run
-26, at an address pin of the odd delay-line bank), the macros' 65.4 mW of
+worst +106.0 ps in run 29, from the read data of the even fading-state
+macro), the hold slack at FF of paths into them (at worst +12.2 ps in run
+29, at an address pin of the odd delay-line bank), the macros' 65.4 mW of
 the 78.5 mW, and the static drop of section 4, which assumes
 3 mW for each macro. The port arcs of the Liberty views start or end at
 registers or at ``rst_n`` and pass no macro.
@@ -460,7 +457,7 @@ columns of 30 bits, bit 0 to the south, in flow order from west to east at
 the same x in every lane. The columns start at 40% of the lane width, at a
 2.16 um pitch with a 4.32 um gap after the multiplier output, each centred
 on its lane's stripe and clear of the tap cells. The registers get FIXED
-status, so the tools place the remaining logic around them. In run 26 it
+status, so the tools place the remaining logic around them. In run 29 it
 fixed 1,568 registers in 14 columns of 4 lanes (112 bits are absent from
 the netlist because synthesis removes them).
 
@@ -476,5 +473,5 @@ lacks one of the registers. It writes the list of placed registers to
 again in a scratch work folder and compares the two lists line by line.
 ``make lane-sites`` checks that every listed register is still on its site
 and FIXED in the final database, after clock tree synthesis and routing.
-Both passed in run 26 (1,568 registers on the same sites, and all 1,568 on
+Both passed in run 29 (1,568 registers on the same sites, and all 1,568 on
 their sites in the final database).

@@ -105,8 +105,8 @@ in ``fading_gen`` is taken in ``biquad_limit`` alone.
 =========
 
 Sign-off's mutant check in the release runs (run 11's, run 13b's, run
-14's, run 17's, run 23's and run 26's databases, sign-off 1.6d, the same draw
-in all six) catches 27 of 30 mutants
+14's, run 17's, run 23's, run 26's and run 29's databases, sign-off 1.6d,
+the same draw in all seven) catches 27 of 30 mutants
 over all modules and 15 of 20 in control logic. One control mutant (92) was set aside and drawn again, by sign-off's rule
 for mutants that change only a RAM's idle pins, unused reads, the order of
 words or scan mode. That draw leaves eight survivors: 4, 8 and

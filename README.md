@@ -4,47 +4,48 @@
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the final database of run 26 (release 1.4): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
+The picture shows the final database of run 29 (release 1.5): delay-line macros at the west edge, roots and fading macros in the north band, coefficient macros beside the four lanes, the fixed lane register columns in red, and the correlation unit (orange) south of the fading generator and east of the lanes.
 
-**Status: release 1.4, signed off on run 26's final database; the `clk` spread target is open.** Release 1.4 times the path from `rst_n` through the gate on `m_axis_tvalid` as a clk path, so that the hand-off constraints carry its budget (integration datasheet, section 2), and resizes the cells of the structured tree for equal arrival (specification section 6.2.1). Run 26 is one `make signoff` of commit 4507797 from a clean checkout with an empty home folder, at 8 threads. Its sign-off passed 27 checks and failed only the record, since the new reset bound excepts 228 endpoints where release 1.3 excepted 232. `signoff run --record` on the same final database then gave SIGNOFF PASS and wrote `runs/signoff.csv`, and the release run (`signoff run signoff/hinge_slice.toml --release`) from the project's checkout at commit 3094017 with `-D flow=` set to run 26's flow folder, gave SIGNOFF PASS with 29 checks passed, the lock and the record among them. The hand-off views passed 9 of their 11 check steps, every constraints step among them, and failed the two FF Liberty steps on one setup arc (open items). The scan shift check could not run in run 26 for want of models of three new clock gate sizes; with the models added it passes on run 26's final database, and the project's other six checks passed. The tree spreads 61.7 ps at SS, over the 60 ps aimed at (open items). The landing commit differs from 4507797 in `runs/signoff.csv`, `signoff/pending`, the scan shift check's cell models and bad-input recipe, and the documents, so no clean `make signoff` of it has run.
+**Status: release 1.5, signed off on run 29's final database; the `clk` spread target is open, and no clean `make signoff` of the landing commit has run.** Release 1.5 keeps release 1.4's RTL, constraints and clock tree. It writes the Liberty views with each cell's conditional delays kept, where release 1.4's FF views read the setup of a falling `s_axis_tvalid` 3.59 ps better than flat timing, and its DRC stage routes again the nets of pins that lose their access points. Run 29 is one `make signoff` of commit c79ac3b from a clean checkout with an empty home folder, at 8 threads. It stopped in the DRC stage on two such pins (DRT-1231); the stage was mended (commit cc57d1f) and run 29 was taken on from that stage with it. Its sign-off gave SIGNOFF PASS with 28 checks passed, the record among them. The hand-off views passed all 11 of their check steps, with a worst gap of 0.00 ps between each Liberty view and flat timing, and the project's own checks passed; each of the two sets found all of its bad inputs. The release run (`signoff run signoff/hinge_slice.toml --release`) from the project's checkout at commit cc57d1f, with `-D flow=` set to run 29's flow folder, gave SIGNOFF PASS with 29 checks passed, the lock and the record among them. The tree spreads 63.8 ps at SS in run 29, and 61.7 ps at best (run 26), over the 60 ps aimed at (open items). The landing commit differs from cc57d1f only in documents, records, `signoff/pending` and the layout picture.
 
-Release 1.3 is rebuilt exactly by `make eco-hold` of commit 09f9207 (run 24), release 1.2 by commit 5038794, and release 1.1 by commit d31f19f.
+Release 1.4 is run 26's final database, from `make signoff` of commit 4507797. Release 1.3 is rebuilt exactly by `make eco-hold` of commit 09f9207 (run 24), release 1.2 by commit 5038794, and release 1.1 by commit d31f19f.
 
 ## Targets and results
 
-Run 23 is release 1.3's final database, from run 21's flow of commit 234f9e9 with its last two stages run again. Run 26 is one `make signoff` of commit 4507797 from a clean checkout at 8 threads (release 1.4). `runs/signoff.csv` holds sign-off's figures of run 26. The rows marked "release 1.2" hold that release's own targets.
+Run 26 is one `make signoff` of commit 4507797 from a clean checkout at 8 threads (release 1.4). Run 29 is one `make signoff` of commit c79ac3b from a clean checkout at 8 threads, taken on from the DRC stage with commit cc57d1f (release 1.5). `runs/signoff.csv` holds sign-off's figures of run 26, against which run 29's record check passed. The rows marked "release 1.2" hold that release's own targets.
 
-| Target | Specification | Run 23 (release 1.3) | Run 26 (release 1.4) |
+| Target | Specification | Run 26 (release 1.4) | Run 29 (release 1.5) |
 |---|---|---|---|
-| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +103.5 ps, TNS 0 | +99.3 ps, TNS 0 |
-| Hold, every corner, both modes | met, with 6 ps kept for a chip top's flat timing (section 6.5) | +8.56 ps worst (FF) | +9.85 ps worst (FF, a hop into a refresh controller register), both modes |
+| Clock `clk`, SS 0.63 V 100 C with 5% OCV | 941 ps | setup WNS +99.3 ps, TNS 0 | +100.0 ps, TNS 0 |
+| Hold, every corner, both modes | met, with 6 ps kept for a chip top's flat timing (section 6.5) | +9.85 ps worst (FF), both modes | +9.56 ps worst (FF, a hop into a refresh controller register), both modes |
 | `m_axis_tvalid` during reset | low at every clk edge that samples `rst_n` low | low (bench run `reset_valid`) | same |
-| Hand-off constraints | every port's budget as signed off | 6 of 11 view check steps failed (`rst_n`) | every port's setup and hold slack alike in every mode and corner (run 26) |
-| Clock pin slew at TT | at most 60 ps | 37.4 ps | 34.0 ps |
-| Port registers near the mean clock arrival | 5% of the period (47 ps) | 22.8 ps | 16.5 ps |
-| `clk` late arrival at SS, register and SRAM pins (release 1.2: mean at most 250 ps, max minus min at most 60 ps) | not bounded | 232.2 ps mean, 65.8 ps max minus min | 245.4 ps mean; 61.7 ps max minus min (59.5 ps over the register pins), over the 60 ps aimed at |
-| SRAM clock pin slew at SS (release 1.2: at most 60 ps) | Liberty's 227 ps | at most 48.9 ps | at most 46.5 ps (even fading-state macro), 45.0 ps on the lane 0 coefficient macro |
-| Clock network power, workload, TT | not bounded | 4.321 mW of 78.9 mW | 3.877 mW of 78.5 mW |
+| Hand-off constraints | every port's budget as signed off | every port's setup and hold slack alike in every mode and corner | same (largest difference 0.0005 ps) |
+| Liberty views | not bounded; the views check allows 3 ps from flat timing of the routed netlist | 3.59 ps optimistic at FF on the setup of a falling `s_axis_tvalid` | 0.00 ps at SS and FF, every arc |
+| Clock pin slew at TT | at most 60 ps | 34.0 ps | 35.9 ps |
+| Port registers near the mean clock arrival | 5% of the period (47 ps) | 16.5 ps | 18.1 ps |
+| `clk` late arrival at SS, register and SRAM pins (release 1.2: mean at most 250 ps, max minus min at most 60 ps) | not bounded | 245.4 ps mean; 61.7 ps max minus min (59.5 ps over the register pins) | 245.3 ps mean; 63.8 ps max minus min (57.8 ps over the register pins), over the 60 ps aimed at |
+| SRAM clock pin slew at SS (release 1.2: at most 60 ps) | Liberty's 227 ps | at most 46.5 ps | at most 46.4 ps (even fading-state macro), 45.0 ps on the lane 0 coefficient macro |
+| Clock network power, workload, TT | not bounded | 3.877 mW of 78.5 mW | 3.877 mW of 78.5 mW |
 | Electrical (slew, capacitance, fanout) | Liberty's limits | met | met |
-| Static IR drop | 3% per rail | VDD 2.20%, VSS 1.58% | VDD 2.20%, VSS 1.68% |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 DRC markers in the judged rules (the deck samples 49 of 242 windows), 303,751 um | 0, 0, 301,872 um |
+| Static IR drop | 3% per rail | VDD 2.20%, VSS 1.68% | same |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 DRC markers in the judged rules (the deck samples 49 of 242 windows), 301,872 um | 0, 0, 301,841 um |
 | Throughput | 32 cycles a vector, 33.2 MS/s a stream | 32 cycles, 33.2 MS/s (bench `workload`) | same |
 | Latency, constant | at most 48 cycles | 38 cycles in every bench run | same |
-| Size | about 50,000 cells | 49,730 cells at synthesis, TAPS = 8; 49,306 placed, 7,353 um2 | 49,730 at synthesis; 49,570 placed, 7,358 um2 |
+| Size | about 50,000 cells | 49,730 cells at synthesis, TAPS = 8; 49,570 placed, 7,358 um2 | 49,730 at synthesis; 49,556 placed, 7,357 um2 |
 | Outline | 2:1, 54% starting utilization | die 217.62 x 109.89 um (23,914.3 um2), core 215.46 x 107.73 um, 53.8%, fixed at RTL freeze | same |
-| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | 996 to 997 flops a chain, shift simulation passes through all eight (run again with the new clock gate models) |
+| Scan | 8 chains within 10% of the mean | 996 to 997 flops a chain, shift simulation passes through all eight | same |
 | SLVT share | at most 28% of cells | 9.9% | 9.9% |
-| Power, workload | not bounded | 78.9 mW | 78.5 mW |
+| Power, workload | not bounded | 78.5 mW | 78.5 mW |
 | Coverage | sign-off's bars | 591 of 591 lines, 199 of 199 branches (twelve bench runs) | same |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks and the record written; release run: 29 checks passed | `make signoff`: 27 passed, record failed (excepted endpoints 228 against 232); **SIGNOFF PASS** with the record written; release run: 29 checks passed |
+| Sign-off (`signoff run`) | SIGNOFF PASS | `make signoff`: 27 passed, record failed (excepted endpoints 228 against 232); **SIGNOFF PASS** with the record written; release run: 29 checks passed | `make signoff`: **SIGNOFF PASS**, 28 checks, the record among them; release run: **SIGNOFF PASS**, 29 checks passed |
 
-The hold repair adds 3,823 buffers (609 at the tree step, 157 at global route, 3,052 and 2 in the ECO, 3 in the last hold stage) against 3,562 in release 1.3. The project's own check of the reserve (`make hold-reserve`) reads +9.85 ps at FF in the functional mode and +14.25 ps in shift.
+The hold repair adds 3,810 buffers in run 29 (609 at the tree step, 157 at global route, 3,039 and 1 in the ECO, 4 in the last hold stage) against 3,823 in release 1.4. The project's own check of the reserve (`make hold-reserve`) reads +9.56 ps at FF in the functional mode and +13.77 ps in shift.
 
-Records: `runs/r25_release_1_4.rst` for release 1.4 (runs 25 and 26, and the tree step's trials) and its release run, `runs/r21_release_1_3.rst` for release 1.3 (runs 21 to 23), `runs/r19_release_1_2.rst` for release 1.2 (run 17) and the SRAM leaf rule (runs 18 to 20), `runs/r15_structured_tree.rst` for the structured tree and run 15, `runs/r14_clean_signoff.rst` for release 1.1, `runs/r13_clean_signoff_hold.rst` for runs 13 and 13b, `runs/r11_clean_signoff_release.rst` for release 1.0 and the hold stage's first trial (run 12), `runs/r09_repeatable_signoff.rst` for the repeatable flow; every run in `runs/runs.rst`.
+Records: `runs/r27_release_1_5.rst` for release 1.5 (runs 27 to 29: the Liberty views' conditional delays, the third tree layout, the DRC stage) and its release run, `runs/r25_release_1_4.rst` for release 1.4 (runs 25 and 26, and the tree step's trials), `runs/r21_release_1_3.rst` for release 1.3 (runs 21 to 23), `runs/r19_release_1_2.rst` for release 1.2 (run 17) and the SRAM leaf rule (runs 18 to 20), `runs/r15_structured_tree.rst` for the structured tree and run 15, `runs/r14_clean_signoff.rst` for release 1.1, `runs/r13_clean_signoff_hold.rst` for runs 13 and 13b, `runs/r11_clean_signoff_release.rst` for release 1.0 and the hold stage's first trial (run 12), `runs/r09_repeatable_signoff.rst` for the repeatable flow; every run in `runs/runs.rst`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is run 26's final database. `make views` builds these views from it into `build/views` (none is committed):
+Release 1.5 is run 29's final database. `make views` builds these views from it into `build/views` (none is committed):
 
 | View | Content |
 |---|---|
@@ -56,11 +57,11 @@ Release 1.4 is run 26's final database. `make views` builds these views from it 
 | `hinge_slice_SS_min.lib`, `hinge_slice_FF_min.lib` | the same models with the outputs' clock-to-output and the arc from `rst_n` from the early delays, for a top's hold analysis |
 | `hinge_slice_func_*.sdc`, `hinge_slice_shift_*.sdc` | constraints for a top without sign-off's tools, port delays as numbers from the built tree, at SS, TT and FF |
 
-`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (against a 3 ps bound), and reads each hand-off SDC alone with the netlist, comparing every port's slack with the project's constraints. `make views-check-bad` runs five of them on bad inputs. In run 26 the LEF, the two SS Liberty views and all six hand-off SDC steps passed. The two FF Liberty steps failed on the setup arc of a falling `s_axis_tvalid`, whose slack the view reads 3.59 ps larger than flat timing (open items). 0 of the 5 bad inputs were missed. The integration datasheet is `doc/integration.rst`. A top that moves from release 1.3 takes the new clock arrival of `clk` (226.2 ps at SS against 213.8 ps), the same pin positions as release 1.3, and the budget of `rst_n`, now 100 ps from the mean clock arrival, from the views.
+`make views-check` compares the LEF with the database, each Liberty view with flat timing of the routed netlist port by port (against a 3 ps bound), and reads each hand-off SDC alone with the netlist, comparing every port's slack with the project's constraints. `make views-check-bad` runs five of them on bad inputs. In run 29 all 11 steps passed, every Liberty view within 0.00 ps of flat timing and every hand-off SDC within 0.0005 ps of the project's constraints, and 0 of the 5 bad inputs were missed. The integration datasheet is `doc/integration.rst`. A top that moves from release 1.4 keeps its clock balance (the mean arrival of `clk` is 226.1 ps at SS against 226.2 ps), the pin positions and the port budgets, and takes the new views.
 
 Not run for the release: no top has placed the slice, so the keep-out at its outline, flat timing across a top and the top's grid are not measured. The SRAM macros have typical timing only, so every figure that rests on them is an estimate.
 
-Release 1.3 was run 23's final database (record `runs/r21_release_1_3.rst`), release 1.2 run 17's from commit 5038794 (record `runs/r19_release_1_2.rst`), release 1.1 run 14's from commit d31f19f (record `runs/r14_clean_signoff.rst`), and release 1.0 run 11's from commit d8fb884 (record `runs/r11_clean_signoff_release.rst`).
+Release 1.4 was run 26's final database (record `runs/r25_release_1_4.rst`), release 1.3 run 23's (record `runs/r21_release_1_3.rst`), release 1.2 run 17's from commit 5038794 (record `runs/r19_release_1_2.rst`), release 1.1 run 14's from commit d31f19f (record `runs/r14_clean_signoff.rst`), and release 1.0 run 11's from commit d8fb884 (record `runs/r11_clean_signoff_release.rst`).
 
 ## Building
 
@@ -77,7 +78,7 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 | `make views` | the hand-off views from the final database and sign-off's parasitics into `build/views` |
 | `make signoff` | the flow to GDS, its timing ECO, the last hold stage and the DRC stage, the whole sign-off run, the hand-off views with their checks, then the project's own checks, each also on its bad input; `CLOCK_TREE=builder` builds release 1.1's tree of `clk` in place of the structured one |
 | `make eco`, `make eco-hold` | the flow up to the timing ECO, or up to the last hold stage and the DRC stage after it, whose database is the final one |
-| `make eco-drc-stage` | the DRC stage alone on the last hold stage's database: pin access vias beside the DC clock gates' own V1 cuts routed again, then the final report and GDS |
+| `make eco-drc-stage` | the DRC stage alone on the last hold stage's database: pin access vias beside the DC clock gates' own V1 cuts routed again, with the nets of any pins that lose their access points on the way (up to three attempts), then the final report and GDS |
 | `make signoff-stage` | the part of `make signoff` after the flow, on the final database as it stands |
 
 `make project-checks` runs the project's own checks on the final database: the four-state reset run, the scan shift simulation through all eight chains, the SLVT share, hold at FF in both modes against the 6 ps reserve (own timing with sign-off's FF extraction), utilization, pin sides and macro orientation, the lane registers on their sites, and the lane placement rebuilt from a fresh netlist. `make project-checks-bad` runs each of them on a copy with a known fault, which it must find. The SDC sets no slew limit on clock paths, so there is no own clock-slew check; the sign-off command judges clock-pin slew.
@@ -98,11 +99,10 @@ The project needs the machine's tools in place: the `signoff` command, OpenROAD-
 
 ## Open items
 
-- The `clk` tree spreads 61.7 ps from its earliest to its latest pin at SS in run 26, over the 60 ps that release 1.2 aimed at; its mean, 245.4 ps, is under the 250 ps aimed at. The register pins alone span 59.5 ps. The latest pin is the odd delay-line SRAM's, behind its BUFx24 leaf, which is slower than BUFx16f at that load; the earliest are light branches at the weakest sizes. Two layouts were tried (runs 25 and 26, record `runs/r25_release_1_4.rst`). A third, with BUFx16f SRAM leaves that join the sizing, moved the SRAM pins 2.5 ps earlier at the tree step and has not been routed.
-- The FF Liberty view reads the setup of a falling `s_axis_tvalid` 3.59 ps better than flat timing of the routed netlist (run 26), over the views check's 3 ps bound, so `views_liberty_FF_setup` and `views_liberty_FF_min_setup` fail; the FF view's hold, clock-to-output and `rst_n` items pass within 0.00 ps. Release 1.3 read 2.22 ps on the same arc. The cause is not traced.
-- No clean `make signoff` of the landing commit has run. Run 26 is one of commit 4507797, whose flow, constraints and sign-off configuration the landing commit keeps. Its sign-off failed only the record, which the landing commit renews, and its scan shift check could not run; the landing commit adds the check's clock gate models, with which it passes on run 26's database.
+- No clean `make signoff` of the landing commit has run. Run 29 is `make signoff` of commit c79ac3b from a clean checkout, which stopped in the DRC stage on two scan enable pins without access points (DRT-1231), and was taken on from that stage with commit cc57d1f, whose DRC stage routes those pins' nets again. The stages before it are the same in both commits. The landing commit differs from cc57d1f only in documents, records, `signoff/pending` and the layout picture.
+- The `clk` tree spreads 63.8 ps from its earliest to its latest pin at SS in run 29 and 61.7 ps in run 26, the best of three layouts, over the 60 ps that release 1.2 aimed at; its mean, 245.3 ps, is under the 250 ps aimed at. The register pins alone span 57.8 ps. The latest pin is the odd delay-line SRAM's, behind its BUFx24 leaf; the earliest are light branches at the weakest sizes. The three layouts (runs 25, 26 and 27, records `runs/r25_release_1_4.rst` and `runs/r27_release_1_5.rst`) sized the tree cells for equal arrival, then set the level 2 buffers at six children, then let BUFx16f SRAM leaves join the sizing, which left the lane 0 coefficient macro's pins 13.7 ps later with 78.6 ps of slew. The row stays in `signoff/pending`.
 - The ECO reads its extraction once with both corners loaded, so its hold view at FF reads up to 6 ps better than sign-off. The last hold stage reads it for each corner and sets the final hold.
-- The project's hold check reads +14.25 ps in the shift mode where sign-off reads +9.85 ps, at the functional D-pin hop that both modes share in sign-off; the difference is not traced. Both are above the reserve.
+- The project's hold check reads +13.77 ps in the shift mode where sign-off reads +9.56 ps, at the functional D-pin hop that both modes share in sign-off; the difference is not traced. Both are above the reserve.
 - Sign-off's placement check does not judge placement status. The project's final floorplan check does (macro_orientation), and it found the unlocked macros of run 13.
-- The DRC deck samples 49 of 242 windows. The DRC stage looks for its one known pattern over the whole die (in run 26 it found one net).
+- The DRC deck samples 49 of 242 windows. The DRC stage looks for its one known pattern over the whole die (in run 29 it found one net, as in run 26).
 - Eight mutants survive in the release run's draw (27 of 30 caught, 15 of 20 in control logic, the same draw as release 1.0's); each is argued in the verification record.
