@@ -63,9 +63,9 @@ are 4 fF on every output and 10 fF on ``m_axis_*``. A port delay counts
 from the edge of its clock as it arrives, on average, at the slice's own
 registers (section 3). The positions are pin centres in the slice's own
 coordinates at R0 (origin at the lower left corner, die 217.62 x 109.89 um),
-as placed in run 29. Every pin stands where it stood in releases 1.3 and 1.4. The
-west and east pins also stand where they stood in release 1.2, and of the
-north pins only ``clk`` does. The pin placer chooses them in every run
+as placed in run 29. Every pin stands where it stood in releases 1.3 and
+1.4. The west and east pins also stand where they stood in release 1.2,
+and of the north pins only ``clk`` does. The pin placer chooses them in every run
 within the spans that ``flow/pins.tcl`` sets (west y 87.08 to 108.81, east
 y 1.08 to 108.81, north x 102.68 to 216.54), so the release's LEF (run 29)
 is the reference. Buses keep bit order on
